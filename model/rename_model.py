@@ -19,7 +19,7 @@ FLAGS = 2
 CTRL_ADDRESS = 0x0000
 STATUS_ADDRESS = 0x0004
 MAP_BASE = 0x1000
-MAP_STRIDE = 256
+MAP_STRIDE = 512
 RETIRE_MAP_TILE = 8
 
 HOLD = 1 << 0
@@ -140,17 +140,12 @@ def map_address(tile, entry):
 
 
 def decode_map_address(address):
-    # a tile window is 256 bytes but holds 65 words, so entry 64 of tile t
-    # falls on entry 0 of tile t + 1. The lower entry is returned there, and
-    # only the retirement map has a flags word of its own (0x1a00).
     offset = address - MAP_BASE
     if offset < 0 or offset % 4:
         return None
     tile = offset // MAP_STRIDE
     entry = (offset % MAP_STRIDE) // 4
-    if tile == RETIRE_MAP_TILE + 1 and entry == 0:
-        return RETIRE_MAP_TILE, FLAGS_ENTRY
-    if tile > RETIRE_MAP_TILE:
+    if tile > RETIRE_MAP_TILE or entry > FLAGS_ENTRY:
         return None
     return tile, entry
 

@@ -268,7 +268,8 @@ class RenameModelTest(unittest.TestCase):
         self.assertEqual(unit.free_count(INTEGER), 160)
         self.assertEqual(unit.apb_read(model.map_address(8, 64)), (0, 0))
         self.assertEqual(unit.apb_read(model.map_address(8, 65))[1], 1)
-        self.assertEqual(model.map_address(2, 64), model.map_address(3, 0))
+        self.assertEqual(unit.apb_read(model.map_address(2, 64)), (0, 0))
+        self.assertNotEqual(model.map_address(2, 64), model.map_address(3, 0))
 
 
 if __name__ == "__main__":
