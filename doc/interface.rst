@@ -188,7 +188,7 @@ Ready to decode
 * for each class, the free list's count during cycle *c*, less the tags that the group accepted in cycle *c* - 1 takes, less 8 if a group is accepted in cycle *c*, is at least 8;
 * the credit count during cycle *c*, less one if a group is accepted in cycle *c*, plus the credit presented in cycle *c* - 1, is at least one.
 
-The free list's count during cycle *c* includes the tags of every retire presented up to cycle *c* - 2. The first term reserves a full window for the next group, so the rate of eight ops a cycle holds while every group retires within 14 cycles of the cycle in which it is presented on ``dsp_*``, dispatch returns its credit within three cycles of that cycle, and at most three ops of every group write the flags. The envelope needs ``NUM_INT_PREGS`` of at least 192, since at 160 it shrinks to 10 cycles. Outside that envelope ``dec_ready`` falls and the rate drops, without error.
+The free list's count during cycle *c* includes the tags of every retire presented up to cycle *c* - 2, and has the tags of every group accepted up to cycle *c* - 2 taken off. The first term reserves a full window for the next group, so the rate of eight ops a cycle holds while every group presented on ``dsp_*`` in cycle *p* retires by cycle *p* + 14, dispatch returns its credit within three cycles of that cycle, and at most three ops of every group write the flags. The envelope needs ``NUM_INT_PREGS`` of at least 192, since at 160 it shrinks to 10 cycles. Outside that envelope ``dec_ready`` falls and the rate drops, without error.
 
 Retire
 ~~~~~~
@@ -205,7 +205,7 @@ Flush
 
 A flush presented in cycle *f* comes after the retire of cycle *f*. It discards every group that has been accepted and not yet presented with ``dsp_valid`` high, up to and including a group accepted in cycle *f*, so ``dsp_valid`` is low in cycle *f* + 1 and the next two. Every tag taken by an op that has not retired goes back to the head of its free list, in the order in which it was taken, ahead of the tags that were already free. The open conditional block ends. The retirement map, as it stands after the retire of cycle *f*, is then copied into the map of every tile, eight entries a cycle, with the flags entry in the first beat, in cycles *f* + 2 to *f* + 9.
 
-A group accepted in cycle *f* is still renamed in cycle *f* + 1, so its map writes, ready clears and conditional block step (with ``ERR_OPEN``) take place before it is discarded and before the block state is cleared. The copy then overwrites its map writes.
+A group accepted in cycle *f* is still renamed in cycle *f* + 1, so its map writes, ready clears and conditional block step (with ``ERR_OPEN``) take place. At the end of cycle *f* + 1 the head reset and the block clear take precedence over that group's pops and block step, and the copy later overwrites its map writes. Each discarded group returns its credit once, also when flushes follow back to back.
 
 ``dec_ready`` is low from cycle *f* + 1 to cycle *f* + 9 and follows its rule again from cycle *f* + 10. A flush presented while a copy runs starts the copy again, so ``dec_ready`` stays low until nine cycles after the last flush. Ready bits are not changed by a flush. The back end presents no wakeup for a tag of a flushed op.
 
@@ -219,9 +219,11 @@ A group accepted in cycle *a* is presented in cycle *a* + 3, so it takes four cy
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. While the core is in reset ``dec_ready`` and ``dsp_valid`` are low, also between clock edges after ``rst_n`` falls, and the wakeup, retire, flush and credit inputs are ignored. Every map, ready bit, free list, the retirement map, the credit counter, the conditional block state and the error bits return to their reset values. ``dec_ready`` rises within 8 cycles after ``rst_n`` rises, when the last tile has left reset, and a group offered in the first cycle that ``dec_ready`` is high is accepted and renamed against the reset state. A core reset leaves the APB registers (``CTRL``) unchanged.
+Both clocks run during a reset, and ``rst_n`` and ``apb_presetn`` are each held low for at least four ``apb_pclk`` periods.
 
-``apb_presetn`` is asserted asynchronously and released through a two-flop synchronizer on ``apb_pclk``. An APB reset alone leaves renaming running. ``CTRL`` returns to 0, and ``HOLD`` reaches the core as a cleared bit within four ``clk`` cycles after the synchronizer has passed it.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. While the core is in reset ``dec_ready`` and ``dsp_valid`` are low, also between clock edges after ``rst_n`` falls, and the wakeup, retire, flush and credit inputs are ignored. The back end must present none of them after ``rst_n`` rises until ``dec_ready`` has risen. Every map, ready bit, free list, the retirement map, the credit counter, the conditional block state and the error bits return to their reset values. Unless ``HOLD`` is set, ``dec_ready`` rises within 8 cycles after ``rst_n`` rises, when the last tile has left reset, and a group offered in the first cycle that ``dec_ready`` is high is accepted and renamed against the reset state. A core reset leaves the APB registers (``CTRL``) unchanged.
+
+``apb_presetn`` is asserted asynchronously and released through a two-flop synchronizer on ``apb_pclk``. An APB reset alone leaves renaming running. ``CTRL`` returns to 0, and ``HOLD`` reaches the core as a cleared bit at most four ``clk`` cycles after the ``apb_pclk`` edge at which the reset acts.
 
 APB registers
 -------------
@@ -234,13 +236,13 @@ Address              Name   Access Contents
 ``0x1000`` + 512 *t* MAP    RO     word *e* (0 to 64) at offset 4 *e*: entry *e* of the map of lane *t* (0 to 7), or of the retirement map for *t* = 8, in bits 7 to 0
 ==================== ====== ====== ==================================================
 
-An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 and *t* above 8). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access to CTRL or STATUS completes within two ``apb_pclk`` cycles of its access phase, and a map read within 32.
+An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 and *t* above 8). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access to CTRL or STATUS completes within two ``apb_pclk`` cycles of the later of its access phase and the release of the APB reset, and a map read within 32.
 
-The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers, so a read sees a new error bit a few ``apb_pclk`` cycles after it is set. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers within four ``clk`` cycles after the synchronizer on the ``apb_pclk`` side has passed the write.
+The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers, so a read sees a new error bit a few ``apb_pclk`` cycles after it is set. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers, and a change takes effect on ``dec_ready`` and the error bits at most four ``clk`` cycles after the ``apb_pclk`` edge that completes the write.
 
-A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read during a core reset, or within three ``apb_pclk`` cycles after the synchronized core reset ends, completes with ``apb_pslverr``. CTRL and STATUS can be read and written at any time outside an APB reset.
+A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while STATUS shows ``CORE_RESET``, or within three ``apb_pclk`` cycles after ``CORE_RESET`` falls, completes with ``apb_pslverr``. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
 
-``apb_pready`` is low while the APB reset is asserted and until the synchronizer has released it. An access that is already in its access phase when the reset ends is then served, without a new setup phase, so it is neither lost nor left hanging.
+``apb_pready`` is low from the moment ``apb_presetn`` falls, also between clock edges, until the synchronizer has released the reset. An access that is already in its access phase when the reset ends is then served, without a new setup phase, so it is neither lost nor left hanging.
 
 Lane tile
 ---------
