@@ -42,7 +42,7 @@
   "model": "model/rename_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/rename_tile/config.mk", "sdc": ["constraints/rename_tile_func.sdc"]},
+  "flow": {"config": "flow/rename_tile/config.mk", "sdc": ["constraints/rename_tile_flow.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -19,3 +19,70 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# port budgets from the top's timing, derived in the tile's constraints
+[[timing.port]]
+name = "op_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "lane_id*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "wk_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rs_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ro_index*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "opd_*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "ro_data*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4
