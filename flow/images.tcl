@@ -1,0 +1,20 @@
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# placed cells and the grid of the given layers, without signal wires
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  if { $layer ni $::env(IMAGE_LAYERS) } {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+lappend options -display_option {Nets/Signal false}
+lappend options -display_option {Nets/Clock false}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)

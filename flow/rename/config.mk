@@ -1,0 +1,50 @@
+export DESIGN_NAME = rename
+export DESIGN_NICKNAME = rename
+export PLATFORM = asap7
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOORPLAN_DIR ?= $(FLOW_DIR)/../build/pnr/floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+
+# inputs from synthesis and the placed tile's views
+export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/rename/synth/rename.v
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/rename_flow.sdc
+TILE_VIEWS ?= $(FLOW_DIR)/../build/pnr/rename_tile/results/asap7/rename_tile/base
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/rename_tile.lef
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rename_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rename_tile_fast.lib
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/rename_tile_slow.lib
+
+# floorplan: tiles placed by the floorplan, rows and taps in the spine only
+export DIE_AREA = $(TOP_DIE_AREA)
+export CORE_AREA = $(TOP_CORE_AREA)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rename/macros.tcl
+export MACRO_PLACE_HALO = $(TOP_SPINE_HALO) $(TOP_SPINE_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/rename/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/rename/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/rename/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# the post-placement repair stage does not apply the platform's cell bars itself
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# M8 and M9 carry no resistance in the platform, which stops the supply analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rename/layer_rc.tcl
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/rename/spine_grid.tcl
+source $::env(FLOW_DIR)/rename/pins.tcl

@@ -1,0 +1,41 @@
+export DESIGN_NAME = rename_tile
+export DESIGN_NICKNAME = rename_tile
+export PLATFORM = asap7
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOORPLAN_DIR ?= $(FLOW_DIR)/../build/pnr/floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+
+# inputs from synthesis
+export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/rename_tile/synth/rename_tile.v
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/rename_tile_flow.sdc
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export DIE_AREA = $(TILE_DIE_AREA)
+export CORE_AREA = $(TILE_CORE_AREA)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/rename_tile/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/rename_tile/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# the post-placement repair stage does not apply the platform's cell bars itself
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export SKIP_REPORT_METRICS = 1
