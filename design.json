@@ -40,7 +40,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/rename_model.py",
-  "macros": [],
+  "macros": ["rename_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/rename/config.mk", "sdc": ["constraints/rename_flow.sdc"]},
   "goal": {"figure": "bench_ops_per_cycle", "claimed": 8.0},

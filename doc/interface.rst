@@ -240,7 +240,7 @@ An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it wr
 
 The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers, so a read sees a new error bit a few ``apb_pclk`` cycles after it is set. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers, and a change takes effect on ``dec_ready`` and the error bits at most four ``clk`` cycles after the ``apb_pclk`` edge that completes the write.
 
-A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while STATUS shows ``CORE_RESET``, or within three ``apb_pclk`` cycles after ``CORE_RESET`` falls, completes with ``apb_pslverr``. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
+A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while the core is in reset, or within three ``apb_pclk`` cycles after the synchronized core reset ends, completes with ``apb_pslverr``. Seen at the ports, a map read that starts while ``rst_n`` is low or less than 40 ns after it rises completes with ``apb_pslverr``, one that starts 80 ns or more after it rises completes with the entry's value, and one in between may complete either way. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
 
 ``apb_pready`` is low from the moment ``apb_presetn`` falls, also between clock edges, until the synchronizer has released the reset. An access that is already in its access phase when the reset ends is then served, without a new setup phase, so it is neither lost nor left hanging.
 

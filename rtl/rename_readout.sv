@@ -1,0 +1,76 @@
+module rename_readout
+  import rename_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // request from apb_pclk, address held until acknowledged
+  input  logic map_request,
+  input  logic [3:0] map_tile,
+  input  logic [MAP_INDEX_W-1:0] map_entry,
+  output logic map_ack,
+  output logic map_error,
+  output logic [TAG_W-1:0] map_data,
+
+  // map read ports
+  output logic [MAP_INDEX_W-1:0] ro_index,
+  input  logic [NUM_LANES*TAG_W-1:0] tile_ro_data,
+  input  logic [TAG_W-1:0] retire_ro_data
+);
+
+  logic request;
+  logic armed;
+  logic reading;
+  logic [3:0] tile;
+  logic [TAG_W-1:0] selected;
+
+  sync_bit u_request_sync (
+    .clk(clk),
+    .d(map_request),
+    .q(request)
+  );
+
+  // a request still high after a core reset was made before it ended, and is answered with an error
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b0;
+      reading <= 1'b0;
+      map_ack <= 1'b0;
+      map_error <= 1'b0;
+      tile <= '0;
+      ro_index <= '0;
+    end else if (!request) begin
+      armed <= 1'b1;
+      reading <= 1'b0;
+      map_ack <= 1'b0;
+    end else if (!armed && !map_ack) begin
+      map_ack <= 1'b1;
+      map_error <= 1'b1;
+    end else if (armed && !reading && !map_ack) begin
+      reading <= 1'b1;
+      map_error <= 1'b0;
+      tile <= map_tile;
+      ro_index <= map_entry;
+    end else if (reading) begin
+      reading <= 1'b0;
+      map_ack <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    selected = retire_ro_data;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (tile == 4'(lane)) begin
+        selected = tile_ro_data[lane*TAG_W +: TAG_W];
+      end
+    end
+  end
+
+  // the data is not reset, so an acknowledge still in flight across a core reset returns a real entry
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      map_data <= selected;
+    end
+  end
+
+endmodule
