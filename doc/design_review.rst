@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and again after the changes that a second reading of the plan called for (wider wakeup ports, larger vector and flags register files, the APB reset rule and the grid split). Each reviewer worked concrete cases through the plan and reported only faults that could be shown. Every finding below was fixed in the plan or in the interface specification, or is answered in the last column. Bench runs are named by their plusargs (``test=flush`` and so on).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - A wakeup in cycle *p* - 1 was seen by no stage of rename, so a dispatch that snoops only from *p* never wakes the op.
+     - The interface states that ready bits cover wakeups up to *p* - 2 and that dispatch applies *p* - 1 and *p*.
+     - ``test=wakeup`` (wakeups in *p* - 3 to *p* for one source), every run checks every ready bit
+   * - R2
+     - serious
+     - ``dec_ready`` taken from register state admits a group onto live tags with 16 free, and a ninth group against eight credits.
+     - ``dec_ready`` is computed from next-state values, counting the group accepted in the same cycle.
+     - ``test=drain`` (free lists and credits drained, retire and credits stalled)
+   * - R3
+     - serious
+     - Every op writing the flags needs more flags tags than exist at a short back end, so the rate falls.
+     - The envelope is stated (three flags writers a group, retire by *p* + 14); outside it ``dec_ready`` falls without error.
+     - ``test=envelope`` (all-flag-writer streams at the lower rate)
+   * - R4
+     - minor
+     - A 63-slot flags ring puts two window reads in one bank at the wrap.
+     - Every ring length is a multiple of eight (72 flags slots).
+     - ``test=random``, ``test=drain`` (each ring wraps several times)
+   * - R5
+     - serious
+     - A group accepted in *f* + 1 after a flush in *f* is renamed against a map still being copied.
+     - The raw flush input forces the next ``dec_ready`` low, and it stays low through the copy.
+     - ``test=flush`` (``dec_valid`` held across a flush, back-to-back flushes, flush in the last beat)
+   * - R6
+     - serious
+     - Tiles leaving reset after the top erase the first accepted group.
+     - The ingress leaves reset from the last stage of the tiles' reset pipeline.
+     - ``test=reset`` (group offered in the first cycle ``dec_ready`` is high)
+   * - R7
+     - serious
+     - A flush inside a conditional block leaves the refetched ops unpredicated.
+     - Decode resumes a cut block with a new opener carrying the remaining condition and mask.
+     - ``test=flush`` (flush inside a block, resumed)
+   * - R8
+     - serious
+     - With ``scan_en`` held high in the flow, clock gates pass no edge and gated registers go untimed in shift.
+     - The flow's constraints leave ``scan_en`` free, and sign-off's modes set it by case analysis.
+     - Flow SDCs; shift hold at the fast corner before routing (not yet run)
+   * - R9
+     - minor
+     - ``dec_ready`` and ``dsp_valid`` stay high until the first edge after ``rst_n`` falls.
+     - Both are gated by the asynchronously asserted reset.
+     - ``test=reset`` (``rst_n`` falls between edges)
+   * - R10
+     - minor
+     - An APB access just after a core reset races the synchronized reset status.
+     - Such an access within three ``apb_pclk`` cycles of the end of the reset completes with ``apb_pslverr``.
+     - ``test=reset``, ``test=apb``
+   * - R11
+     - serious
+     - Counting writers in cycle 1 puts the map-update loop about 100 ps over the period.
+     - Counts are taken ahead of IN on the decode path. The delayed ready clear is kept as a fallback.
+     - Trial synthesis and placed timing of both levels (runs/)
+   * - R12
+     - serious
+     - About 690 signals run along the spine, more than a 36 um spine can carry after the grid.
+     - The restore copy takes eight beats on 76 wires and the spine is sized from the full bus list.
+     - Floorplan derivation in the plan, top global route (not yet run)
+   * - R13
+     - serious
+     - Port buffers in rows along the die edges have no rails or taps.
+     - No standard-cell rows outside the spine; port buffers sit in the spine.
+     - CI's floorplan check and sign-off's grid check
+   * - R14
+     - minor
+     - The top's logic was estimated at 14,000 cells against about 18,500.
+     - The retire port carries old tags, so the retirement map needs no read port beyond the copy. The estimate is corrected to the count.
+     - Trial synthesis by unit (runs/trial_synthesis.rst)
+   * - R15
+     - minor
+     - Insertion delay from the corner was about 545 ps against 600.
+     - Wide feed and trunk wires and a shallow tile tree.
+     - Flat timing of insertion delay and skew (not yet run)
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R16
+     - serious
+     - Eight wakeup ports of one tag each cannot wake the eleven tags a cycle that ops writing a register and the flags take.
+     - Each wakeup port carries a register wakeup and a flags wakeup.
+     - ``test=wakeup`` (eleven tags a cycle sustained)
+   * - R17
+     - serious
+     - With 64 flags and 128 vector registers the envelope fails. Three flags writers a group stall at cycle 17, vector writers at 12.
+     - Vector registers raised to 192 and flags registers to 72.
+     - ``test=envelope`` (integer, vector and three flags writers a group at a 14-cycle retire), ``model/envelope.py``
+   * - R18
+     - serious
+     - The drop along the tile's M6 straps, fed only at the top's M7 crossings, was counted at neither level.
+     - The tile's IR sources are placed only where the top's M7 straps cross its M6 straps, at the worst column offset.
+     - Tile IR run with those sources (not yet run)
+   * - R19
+     - serious
+     - An APB access in its access phase when the APB reset ends is lost or hangs.
+     - ``apb_pready`` is low through the APB reset, and an access already in its access phase is then served without a new setup.
+     - ``test=reset`` (access phase across the release)
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R20
+     - serious
+     - At 160 integer tags the envelope shrinks to 10 cycles, and the sizing rule would pick 160.
+     - ``NUM_INT_PREGS`` is held at 192, the smallest value that keeps the envelope. The cell estimate is corrected instead.
+     - runs/trial_synthesis.rst, ``model/envelope.py``
+   * - R21
+     - serious
+     - Map readout words of 65 entries in 256-byte windows overlap, so no flags entry can be read.
+     - A 512-byte window per map.
+     - ``test=apb`` (all 65 entries of every map)
+   * - R22
+     - serious
+     - A group accepted in the flush cycle could keep its pops and its block step, leaking tags and leaving a block open.
+     - Head reset and block clear take precedence over that group's pops and block step.
+     - ``test=flush`` (flush with ``dec_valid`` high)
+   * - R23
+     - minor
+     - The plan's sizes and floorplan figures predate the wider wakeup bus and the larger ready table.
+     - Floorplan and sizes derived again from trial synthesis.
+     - The plan, floorplan derivation
+   * - R24
+     - minor
+     - The delayed ready clear, if used, would not match the interface for a wakeup in cycle *a* + 1.
+     - The fallback is not built. If it is ever needed, a wakeup presented in *a* + 1 must override the delayed clear.
+     - None needed while the direct clear meets timing
+   * - R25
+     - minor
+     - A core reset shorter than two ``apb_pclk`` periods is missed by the APB side, so a map read returns stale data.
+     - Both resets are held low for at least four ``apb_pclk`` periods.
+     - ``test=reset``
+
+The same review listed fifteen places where the interface could be read two ways (the first cycle ``dec_ready`` may rise after a copy, the flags writer limit, the retire and credit bounds of the envelope, credit saturation, back-to-back flushes, the end of a core reset at the ports, reads near a core reset, ``HOLD`` timing, the free count's timing, APB completion around its reset). Each is now settled in the interface specification.

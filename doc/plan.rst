@@ -1,0 +1,159 @@
+Rename unit implementation plan
+===============================
+
+The rename unit of the core's out-of-order pipeline renames one group of eight decoded micro-ops in every cycle of the 900 MHz core clock, which is 7.2 G ops/s. It is built in ASAP7 as eight identical lane tiles (``rename_tile``, instances ``u_tile_0`` to ``u_tile_7``) and the top logic (``rename``) in a horizontal spine between two rows of four tiles. Every port of the block is registered in the spine, so a tile has pins only on its spine-facing edge. The ports and registers are specified in the interface specification. This document gives the structure, the floorplan and the clocking, and derives the main sizes and margins.
+
+Pipeline
+--------
+
+A group accepted in cycle 0 is presented to dispatch in cycle 3. An accepted group never stalls, since its dispatch slot was reserved by a credit when it was accepted.
+
+===== ============================== ================================================================ =================================================================
+Cycle Registers read                 Top                                                              Tile
+===== ============================== ================================================================ =================================================================
+0                                    counts, per lane and class, the older lanes that write it, on
+                                     the decode input path
+1     IN, head windows               picks each lane's new tags from the head windows by those        looks up three sources, flags and old destination, applies the
+                                     counts, steps the conditional block, drives the eight map and    in-group bypass, reads the ready table and snoops the wakeups;
+                                     flag writes to every tile                                        writes all eight lanes' mappings, clears the new tags' ready
+                                                                                                      bits and loads RN at the end of the cycle
+2     RN (tile), PL (top)            carries payload, valid bits and predication                      snoops the wakeups again and drives the five operands to the top
+3     OUT                            drives ``dsp_*``
+===== ============================== ================================================================ =================================================================
+
+The map update is a one-cycle loop. It starts at the IN register and the head windows, crosses the spine and ends in all eight maps and ready tables, so the next group reads an updated map and no cross-group bypass exists. The writer counts are taken ahead of IN, where the decode input delay of 445 ps leaves time, so the top's share of the loop is a register, an 8:1 select and a 2:1 class select.
+
+Registers and tags
+------------------
+
+======== ======= ======== ==================== ============
+Class    Logical Physical Free-list ring slots Parameter
+======== ======= ======== ==================== ============
+integer  32      192      160                  ``NUM_INT_PREGS``
+vector   32      192      160                  ``NUM_VEC_PREGS``
+flags    1       72       72 (71 tags)         ``NUM_FLAG_PREGS``
+======== ======= ======== ==================== ============
+
+Tags are 8 bits and every class has its own tag space. The ready table of each tile holds 456 bits. Each of the eight wakeup ports wakes one register result and one flags result, since an op that writes a register and the flags takes two tags.
+
+The rate holds while every group retires within 14 cycles of its presentation, dispatch returns credits within three cycles and at most three ops of a group write the flags. The reference model's envelope run (``model/envelope.py``) gives, at a 14-cycle retire, a lowest free count of 24 integer or vector tags against the 24 that the ``dec_ready`` rule needs, and 20 flags tags against 19. One more cycle of retire latency drops the rate to 7.62 ops a cycle. ``NUM_INT_PREGS`` is therefore 192, the smallest value of its range that keeps the envelope. Trial synthesis showed that no value of the range brings the cell counts near the first estimate (runs/trial_synthesis.rst), so the estimate was corrected instead.
+
+Units
+-----
+
+======================= ====== =====================================================================================
+Unit                    Level  Contents
+======================= ====== =====================================================================================
+map                     tile   65 entries of 8 bits, eight write ports (youngest lane wins), restore and readout ports
+ready table             tile   456 bits, sixteen set ports, sixteen allocation clears (clear wins), five read ports
+lane rename             tile   operand lookup, in-group bypass, wakeup snoop, RN register
+free lists              top    three rings of eight interleaved banks, registered head windows, retire heads
+retirement map          top    65 entries, eight write ports at retire, read for the restore copy and readout
+conditional block       top    block state carried across groups
+ingress and egress      top    IN, PL and OUT registers, credit counter, ``dec_ready``
+event inputs            top    wakeup, retire, flush and credit registers at the east end, restore sequencer
+APB slave and readout   top    CTRL and STATUS, map readout crossing as a request and acknowledge pair
+======================= ====== =====================================================================================
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ======== ========= ==============================
+Clock        Port         ``func`` ``shift`` Relation
+============ ============ ======== ========= ==============================
+``clk``      ``clk``      1.111 ns 10 ns     enters at the southwest corner
+``apb_pclk`` ``apb_pclk`` 10 ns    10 ns     asynchronous to ``clk``
+============ ============ ======== ========= ==============================
+
+The resets ``rst_n`` and ``apb_presetn`` are asserted asynchronously at the pins and released through two-flop synchronizers, the only asynchronous flops of the design. Inside, every reset is synchronous, because the kit's scan flops have no asynchronous reset. The core reset reaches the tiles and the top units through a pipeline of three registered stages, and everything leaves reset from its last stage, so no group is accepted before every tile is out of reset. Mode bits cross to ``clk`` through synchronizers. The map readout crosses as a request and acknowledge pair with the address and the data held stable.
+
+In ``shift`` mode ``scan_en`` is high. The flow's constraints leave ``scan_en`` free, so registers behind clock gates are timed and hold-repaired in both modes, and sign-off's modes set it by case analysis.
+
+Floorplan
+---------
+
+The floorplan script (``flow/floorplan.py``) derives every size from the synthesized netlists and prints the derivation. The figures below come from the trial synthesis of the committed RTL.
+
+Tile
+~~~~
+
+The tile has 16,603 cells and 2,006.8 um² of cell area. The scan flops add 74.7 um² and the taps 26.8 um². At 54% utilization the core side is the square root of 2,108.3 / 0.54, or 62.48 um, which is rounded up to 232 rows (an even number, so that the mirrored north row keeps its rails) of 0.27 um, 62.64 um. With a margin of 0.54 um on each side the tile is 63.72 um square.
+
+Spine
+~~~~~
+
+The spine is set by its horizontal bus tracks, not by its cells.
+
+=========================== =====
+Bus along the spine         Wires
+=========================== =====
+map and flags broadcast     192
+wakeup                      152
+restore copy                76
+map readout                 71
+retire frees                160
+free-list heads             24
+tile scan chains and enable 33
+tile reset                  1
+**total**                   **709**
+=========================== =====
+
+M4 has 20.83 tracks per um, of which 36% lie under the via stacks at the rails, and M6 has 15.62, of which 7.4% lie under the straps at a 10.8 um pitch. That leaves 27.89 free tracks per um. Where the buses take half of them, the spine is 709 / (0.5 x 27.89) = 50.84 um, rounded to 51.30 um (186 rows). The top's cells alone would need 25.2 um, and the east pins 26.4 um.
+
+Die
+~~~
+
+Lanes 0 to 3 form the north row and lanes 4 to 7 the south row, both west to east. The tile is drawn with its pins on its north edge, so the south row is placed R0 and the north row MX. Channels between tiles are 8.10 um.
+
+============ ====================================== =========
+Dimension    Derivation                             Value
+============ ====================================== =========
+width        4 x 63.72 + 3 x 8.10                   279.18 um
+height       2 x 63.72 + 51.30                      178.74 um
+============ ====================================== =========
+
+Each lane's IN, PL and OUT registers sit in the spine beside its tile, the allocation and head windows at the centre, retire, flush, wakeup, the retirement map and the free-list rings toward the east end, and the APB slave and the clock entry at the west end. The die has no standard-cell rows outside the spine. Decode wires cross the north row and dispatch wires the south row on M7, which the tiles leave free, from pins on the die edges to port buffers in the spine. The 794 dispatch wires need fewer tracks than the 76% of M7 that the grid's straps leave.
+
+Timing of the map-update loop
+-----------------------------
+
+The loop is budgeted at the tile's broadcast pins. The top must deliver ``bc_*`` at the farthest tile by 450 ps after the clock edge, and the tile has the remaining 1,111 - 450 - 30 = 631 ps for the map write and the ready clear. At placement, after repair, the worst loop path had +79 ps at the top (from the IN register to ``u_tile_0``) and the tile's map write and ready clear had +78 ps and +84 ps. The delayed ready clear of the first plan is therefore not built.
+
+Clock tree
+----------
+
+From the corner pin a buffered feed runs north to the spine and east to its midpoint, where a balanced tree drives the four tile columns. Each branch feeds the clock pins of the two tiles of its column, at the centre of the tiles' spine edges, and the top registers of that spine section through delay that matches the tiles' own latency. The targets are an insertion delay of at most 600 ps at every corner, from ``clk`` to any register of either level, and a skew of at most 100 ps, both on flat timing. The first estimate at the slow corner was 270 to 290 ps for the feed and the tree and about 230 ps inside a tile, so about 545 ps with derates. The feed and trunk therefore use wide wires on M5 and M6 and large buffers, and the tile keeps its tree shallow.
+
+Power grid
+----------
+
+Bumps lie on a 50 um grid with VDD and VSS in a checkerboard, 6 x 4 over the die. The top has M9 straps under the bump columns, M8 straps under the bump rows, M7 straps over the whole die at a 5.4 um pitch, and M1, M2, M5 and M6 in the spine. A tile has M1 and M2 rails, M5 straps, and M6 straps that are its power pins. M8 and M9 carry power only.
+
+The static drop limit of 3% at 1.25 times the peak-workload power is 2.4% at the workload's own power. It is shared as 0.6% inside a tile and 1.8% in the top, since the drops of the two levels add. A tile's M6 straps are fed only where the top's M7 straps cross them, so the tile's drop is analysed with its sources at those crossings, at the worst column offset, and the drop along M6 is counted in the tile's share.
+
+Test
+----
+
+Full scan uses the kit's SDFH flops, which are swapped in after the floorplan and stitched by location after global placement. Chains run out from the scan port edge and back.
+
+============================ ====== ====== =============
+Domain                       Flops  Chains Longest chain
+============================ ====== ====== =============
+each tile                    1,025  2      513
+top, ``clk``                 6,279  10     628
+top, ``apb_pclk``            61     1      61
+============================ ====== ====== =============
+
+Every chain is shorter than 700 flops. Clock gates with their test enable tied to ``scan_en`` gate the map entries, the free-list ring entries, the retirement map entries and the pipeline registers. The reset synchronizers' flops are not on a chain.
+
+Sizes
+-----
+
+=============== ====== ===== ==========================================================
+Level           Cells  Flops Main contents
+=============== ====== ===== ==========================================================
+``rename_tile`` 16,603 1,025 ready table 8,198, map 5,990, lane 2,390
+``rename``      22,914 6,344 free-list rings 10,252, retirement map 5,623, egress 3,420
+=============== ====== ===== ==========================================================
+
+These are trial synthesis counts before scan, clock tree and repair, which add 10 to 20%. The unique total is 39,500 cells and the placed total 155,700, against the first estimate of 36,000 and 190,000.
