@@ -25,8 +25,9 @@ PNR_TILE_ORFS = $(call pnr_orfs,rename_tile) $(call pnr_keep,rename_tile) SYNTH_
 PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FILES=$(PNR_TOP_NETLIST) SDC_FILE=$(PNR_TOP_SDC) \
 	TILE_VIEWS=$(call pnr_results,rename_tile)
 
-.PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-abstract pnr-top-place pnr-top-repair pnr-place \
-	pnr-images pnr-check pnr-route-estimate
+.PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
+	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-route \
+	pnr-top-final pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
 
@@ -41,37 +42,91 @@ pnr-tile-place: pnr-floorplan
 pnr-tile-repair: pnr-tile-place
 	$(PNR_TILE_ORFS) PLACE_REPORT=3_6_place_repair_timing place_repair_timing
 
+PNR_TILE_RESULTS = $(call pnr_results,rename_tile)
+
+# clock tree, repair against the built tree, and shift-mode timing at both corners
+pnr_mode = $(1) MODE_ODB=$(2) MODE_SDC=$(PNR_ROOT)/constraints/$(3).sdc MODE_REPORT=$(4) \
+	RUN_SCRIPT=$(PNR_ROOT)/flow/report_mode.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) run
+
+pnr-tile-cts: pnr-tile-place
+	$(PNR_TILE_ORFS) cts
+	$(call pnr_mode,$(PNR_TILE_ORFS),$(PNR_TILE_RESULTS)/4_cts.odb,rename_tile_shift,$(PNR_BUILD)/rename_tile/reports/asap7/rename_tile/base/4_shift.rpt)
+
+pnr-tile-grt: pnr-tile-cts
+	$(PNR_TILE_ORFS) grt
+
+pnr-tile-route: pnr-tile-grt
+	$(PNR_TILE_ORFS) route
+
+pnr-tile-final: pnr-tile-route
+	$(PNR_TILE_ORFS) finish
+
 # one session a corner, so that each view carries its own corner's delays; the views' SDC has no
 # driving cells, which name the slow library and would add the clock driver to every arc
-PNR_TILE_RESULTS = $(call pnr_results,rename_tile)
-pnr-tile-abstract: pnr-tile-repair
-	cp $(PNR_TILE_RESULTS)/3_6_place_repair_timing.odb $(PNR_TILE_RESULTS)/3_views.odb
-	grep -v '^set_driving_cell' $(PNR_TILE_RESULTS)/3_place.sdc > $(PNR_TILE_RESULTS)/3_views.sdc
-	$(PNR_TILE_ORFS) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract
-	$(PNR_TILE_ORFS) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
+pnr-tile-abstract: pnr-tile-final
+	cp $(PNR_TILE_RESULTS)/6_final.odb $(PNR_TILE_RESULTS)/6_views.odb
+	cp $(PNR_TILE_RESULTS)/6_final.spef $(PNR_TILE_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(PNR_TILE_RESULTS)/6_final.sdc > $(PNR_TILE_RESULTS)/6_views.sdc
+	$(PNR_TILE_ORFS) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
+	$(PNR_TILE_ORFS) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+	$(PNR_TILE_ORFS) ABSTRACT_SOURCE=6_views CORNERS=typ do-generate_abstract
+
+pnr-tile: pnr-tile-abstract
+
+PNR_TOP_RESULTS = $(call pnr_results,rename)
 
 pnr-top-place: pnr-floorplan
-	@test -f $(PNR_TILE_RESULTS)/rename_tile_fast.lib || { echo "the top needs the tile's views: make pnr-tile-abstract"; exit 1; }
+	@test -f $(PNR_TILE_RESULTS)/rename_tile_fast.lib || { echo "the top needs the tile's views: make pnr-tile"; exit 1; }
 	$(PNR_TOP_ORFS) place
 
 pnr-top-repair: pnr-top-place
 	$(PNR_TOP_ORFS) PLACE_REPORT=3_6_place_repair_timing place_repair_timing
 
+pnr-top-cts: pnr-top-place
+	$(PNR_TOP_ORFS) cts
+	$(call pnr_mode,$(PNR_TOP_ORFS),$(PNR_TOP_RESULTS)/4_cts.odb,rename_shift,$(PNR_BUILD)/rename/reports/asap7/rename/base/4_shift.rpt)
+
+pnr-top-grt: pnr-top-cts
+	$(PNR_TOP_ORFS) grt
+
+pnr-top-route: pnr-top-grt
+	$(PNR_TOP_ORFS) route
+
+pnr-top-final: pnr-top-route
+	$(PNR_TOP_ORFS) finish
+
+pnr-top: pnr-top-final
+
+# flat timing of the routed levels at each corner, tiles by their own netlist and parasitics
+pnr_flat = $(PNR_TOP_ORFS) FLAT_CORNER=$(1) FLAT_TILE_NETLIST=$(PNR_TILE_RESULTS)/6_final.v \
+	FLAT_TILE_SPEF=$(PNR_TILE_RESULTS)/6_final.spef FLAT_TOP_NETLIST=$(PNR_TOP_RESULTS)/6_final.v \
+	FLAT_TOP_SPEF=$(PNR_TOP_RESULTS)/6_final.spef FLAT_SDC=$(PNR_ROOT)/constraints/rename_func.sdc \
+	FLAT_REPORT=$(PNR_BUILD)/rename/reports/asap7/rename/base/flat_$(1).rpt \
+	RUN_SCRIPT=$(PNR_ROOT)/flow/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$(1) run
+
+pnr-flat:
+	$(call pnr_flat,slow)
+	$(call pnr_flat,fast)
+
+pnr-all:
+	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-tile
+	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-top
+
 pnr-place:
 	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-tile-abstract
 	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-top-repair
 
-# pictures of the placed levels, drawn by OpenROAD and reduced to a small palette
+# pictures of the routed levels, drawn by OpenROAD and reduced to a small palette
 PNR_IMAGES ?= $(PNR_ROOT)/doc/images
-pnr_image = IMAGE_DEF=$(call pnr_results,$(1))/3_6_place_repair_timing.def IMAGE_LEFS="$(2)" IMAGE_LAYERS="$(3)" IMAGE_WIDTH=900 \
-	IMAGE_PNG=$(PNR_BUILD)/$(1)_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(PNR_ROOT)/flow/images.tcl \
+pnr_image = IMAGE_DEF=$(call pnr_results,$(1))/6_final.def IMAGE_LEFS="$(2)" IMAGE_LAYERS="$(3)" IMAGE_WIRES=1 IMAGE_WIDTH=900 \
+	IMAGE_PNG=$(PNR_BUILD)/$(1)_routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(PNR_ROOT)/flow/images.tcl \
 	> $(PNR_BUILD)/$(1)_image.log 2>&1 && \
-	convert $(PNR_BUILD)/$(1)_placed.png -resize 500x500 -colors 16 PNG8:$(PNR_IMAGES)/$(1)_placed.png
+	convert $(PNR_BUILD)/$(1)_routed.png -resize 500x500 -colors 16 PNG8:$(PNR_IMAGES)/$(1)_placed.png
 
 pnr-images:
 	mkdir -p $(PNR_IMAGES)
-	$(call pnr_image,rename_tile,,M3 M5 M6)
-	$(call pnr_image,rename,$(PNR_TILE_RESULTS)/rename_tile.lef,M1 M8 M9)
+	$(call pnr_image,rename_tile,,M6)
+	$(call pnr_image,rename,$(PNR_TILE_RESULTS)/rename_tile.lef,M3)
 
 # global route estimate on the repaired placement, for congestion
 pnr_route = FLOORPLAN_TCL=$(PNR_FLOORPLAN)/floorplan.tcl ROUTE_ODB=$(call pnr_results,$(1))/3_6_place_repair_timing.odb \
