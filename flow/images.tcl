@@ -8,13 +8,16 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# placed cells and the grid of the given layers, without signal wires
+# cells, with the grid and wires of the given layers only
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   if { $layer ni $::env(IMAGE_LAYERS) } {
     lappend options -display_option [list Layers/$layer false]
   }
 }
-lappend options -display_option {Nets/Signal false}
-lappend options -display_option {Nets/Clock false}
+set wires [expr { [info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES) }]
+if { !$wires } {
+  lappend options -display_option {Nets/Signal false}
+  lappend options -display_option {Nets/Clock false}
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)

@@ -12,6 +12,7 @@ export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/rename/synth/rename.v
 export SDC_FILE ?= $(FLOW_DIR)/../constraints/rename_flow.sdc
 TILE_VIEWS ?= $(FLOW_DIR)/../build/pnr/rename_tile/results/asap7/rename_tile/base
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rename_tile.lef
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
 # libraries and corners
 export CORNER = WC
@@ -40,9 +41,20 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
+# clock tree from the corner pin; the tiles' clock pins are balanced by the latency in their views
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max_slew 50 -max_skew 40 \
+	-buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx12f_ASAP7_75t_L
+
+# repair after the tree, against budgets that count from the built tree's mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_flow.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename/global_route.tcl
 
 # M8 and M9 carry no resistance in the platform, which stops the supply analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rename/layer_rc.tcl

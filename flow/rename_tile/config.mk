@@ -17,6 +17,7 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
 export DIE_AREA = $(TILE_DIE_AREA)
@@ -27,12 +28,23 @@ export POST_PDN_TCL = $(FLOW_DIR)/rename_tile/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rename_tile/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # the post-placement repair stage does not apply the platform's cell bars itself
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# clock tree: a root and leaf buffers, then the map's clock gates
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max_slew 50 \
+	-buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx12f_ASAP7_75t_L
+
+# repair after the tree, against budgets that count from the built tree's mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_tile_flow.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

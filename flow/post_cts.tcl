@@ -1,0 +1,15 @@
+# port budgets count from the mean clock arrival, which only the built tree gives
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+set ::env(PLACE_REPORT) 4_1_cts
+source $::env(FLOW_DIR)/report_place.tcl
+report_clock_latency -scenes slow -digits 1
+report_clock_latency -scenes fast -digits 1
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
