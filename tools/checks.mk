@@ -1,0 +1,104 @@
+# own checks that run laypnr and poppy, for `include tools/checks.mk` beside checks/checks.mk
+
+CHECKS_THREADS ?= 4
+CHECKS_LAYOUT = laypnr -exit -no_init -threads $(CHECKS_THREADS)
+CHECKS_SIM = poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
+CHECKS_KIT_MODELS ?= $(CHECKS_PLATFORM)/verilog/stdcell
+RTL_PACKAGE ?= rtl/rename_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+checks_results = build/pnr/$(1)/results/asap7/$(1)/base
+checks_latest = $(firstword $(wildcard $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_6_place_repair_timing 3_place,$(call checks_results,$(1))/$(stage).odb)))
+checks_view = $(CHECKS_VIEWS)/$(1)
+
+.PHONY: check-views check-scan check-reset-x check-flat-timing check-scan-fault check-reset-x-fault check-flat-timing-fault
+
+# netlist and DEF of each level's latest database, and the tile's floorplan
+define checks_write_view
+	@test -n "$(call checks_latest,$(1))" || { echo "FAIL views: no placed database of $(1)"; exit 1; }
+	mkdir -p $(call checks_view,$(1))
+	VIEW_ODB=$(call checks_latest,$(1)) VIEW_NETLIST=$(call checks_view,$(1))/layout.v VIEW_DEF=$(call checks_view,$(1))/layout.def \
+		$(CHECKS_LAYOUT) checks/write_views.tcl > $(call checks_view,$(1))/views.log 2>&1 \
+		|| { tail $(call checks_view,$(1))/views.log; exit 1; }
+	echo $(call checks_latest,$(1)) > $(call checks_view,$(1))/source.txt
+endef
+
+check-views:
+	$(call checks_write_view,rename_tile)
+	$(call checks_write_view,rename)
+	VIEW_ODB=$(call checks_results,rename_tile)/2_floorplan.odb VIEW_DEF=$(call checks_view,rename_tile)/floorplan.def \
+		$(CHECKS_LAYOUT) checks/write_views.tcl > $(call checks_view,rename_tile)/floorplan.log 2>&1 \
+		|| { tail $(call checks_view,rename_tile)/floorplan.log; exit 1; }
+
+# scan shift through every chain, the tile alone and the top with the tiles linked in
+CHECKS_SCAN = $(CHECKS_BUILD)/scan
+checks_scan_sim = cd $(1) && $(CHECKS_SIM) --top scan_shift_tb -v $(abspath $(2)) $(abspath $(3)) scan_shift_tb.sv > sim.log 2>&1 \
+	|| { tail sim.log; exit 1; }
+
+check-scan: check-views
+	rm -rf $(CHECKS_SCAN)
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_SCAN)/cells.v \
+		$(call checks_view,rename_tile)/layout.v $(call checks_view,rename)/layout.v
+	$(PYTHON) checks/scan_chains.py prepare --top rename_tile --out $(CHECKS_SCAN)/rename_tile \
+		--source $$(cat $(call checks_view,rename_tile)/source.txt) $(call checks_view,rename_tile)/layout.v
+	($(call checks_scan_sim,$(CHECKS_SCAN)/rename_tile,$(CHECKS_SCAN)/cells.v,$(call checks_view,rename_tile)/layout.v))
+	$(PYTHON) checks/scan_chains.py judge --top rename_tile --out $(CHECKS_SCAN)/rename_tile
+	$(PYTHON) checks/scan_chains.py prepare --top rename --out $(CHECKS_SCAN)/rename \
+		--source $$(cat $(call checks_view,rename)/source.txt) --source $$(cat $(call checks_view,rename_tile)/source.txt) \
+		$(call checks_view,rename)/layout.v $(call checks_view,rename_tile)/layout.v
+	($(call checks_scan_sim,$(CHECKS_SCAN)/rename,$(CHECKS_SCAN)/cells.v,$(call checks_view,rename)/layout.v $(call checks_view,rename_tile)/layout.v))
+	$(PYTHON) checks/scan_chains.py judge --top rename --out $(CHECKS_SCAN)/rename
+
+# a chain whose second flop has its scan enable tied low
+CHECKS_SCAN_FAULT = $(CHECKS_BUILD)/scan_fault
+
+check-scan-fault:
+	rm -rf $(CHECKS_SCAN_FAULT)
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_SCAN_FAULT)/cells.v tests/cases/scan_enable_tied_low.v
+	$(PYTHON) checks/scan_chains.py prepare --top scan_fault --out $(CHECKS_SCAN_FAULT)/run tests/cases/scan_enable_tied_low.v
+	@$(call checks_fault,($(call checks_scan_sim,$(CHECKS_SCAN_FAULT)/run,$(CHECKS_SCAN_FAULT)/cells.v,tests/cases/scan_enable_tied_low.v)) \
+		&& $(PYTHON) checks/scan_chains.py judge --top scan_fault --out $(CHECKS_SCAN_FAULT)/run,scan shift)
+
+# four-state run from reset of the RTL, the synthesized netlists and the latest layout netlists
+CHECKS_RESET = $(CHECKS_BUILD)/reset_x
+CHECKS_SYNTH_NETLISTS = build/rename/synth/rename.v build/rename_tile/synth/rename_tile.v
+CHECKS_LAYOUT_NETLISTS = $(call checks_view,rename)/layout.v $(call checks_view,rename_tile)/layout.v
+checks_reset_sim = mkdir -p $(1) && cd $(1) && $(CHECKS_SIM) --top reset_x_tb -v $(abspath $(2)) \
+	$(abspath $(3) checks/reset_x_tb.sv) > sim.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|unknown)' sim.log || tail sim.log; exit $$status
+
+check-reset-x:
+	rm -rf $(CHECKS_RESET)
+	@for netlist in $(CHECKS_SYNTH_NETLISTS); do test -f $$netlist || { echo "FAIL reset X: missing $$netlist"; exit 1; }; done
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_RESET)/cells.v \
+		$(CHECKS_SYNTH_NETLISTS) $(wildcard $(CHECKS_LAYOUT_NETLISTS))
+	@status=0; \
+	echo "RTL: $(RTL_FILES)"; \
+	($(call checks_reset_sim,$(CHECKS_RESET)/rtl,$(CHECKS_RESET)/cells.v,$(RTL_FILES))) || status=1; \
+	echo "synthesized: $(CHECKS_SYNTH_NETLISTS)"; \
+	($(call checks_reset_sim,$(CHECKS_RESET)/synthesized,$(CHECKS_RESET)/cells.v,$(RTL_PACKAGE) $(CHECKS_SYNTH_NETLISTS))) || status=1; \
+	if [ -f $(call checks_view,rename)/source.txt ] && [ -f $(call checks_view,rename_tile)/source.txt ]; then \
+		echo "layout: $$(cat $(call checks_view,rename)/source.txt $(call checks_view,rename_tile)/source.txt)"; \
+		($(call checks_reset_sim,$(CHECKS_RESET)/layout,$(CHECKS_RESET)/cells.v,$(RTL_PACKAGE) $(CHECKS_LAYOUT_NETLISTS))) || status=1; \
+	else echo "layout: not simulated, no views (make check-views)"; fi; \
+	exit $$status
+
+# a top whose dsp_valid register has no reset
+CHECKS_RESET_FAULT = $(CHECKS_BUILD)/reset_x_fault
+
+check-reset-x-fault:
+	rm -rf $(CHECKS_RESET_FAULT)
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_RESET_FAULT)/cells.v
+	@$(call checks_fault,($(call checks_reset_sim,$(CHECKS_RESET_FAULT)/run,$(CHECKS_RESET_FAULT)/cells.v,$(RTL_PACKAGE) tests/cases/reset_x_unreset_valid.sv)),reset X)
+
+# flat timing of both levels, in both modes at both corners
+CHECKS_FLAT_ARGS = --tool "$(CHECKS_LAYOUT)" --timing-script checks/flat_timing.tcl --views-script checks/write_views.tcl \
+	--libraries $(CHECKS_PLATFORM)/lib/NLDM --rc $(CHECKS_PLATFORM)/setRC.tcl
+
+check-flat-timing:
+	$(PYTHON) checks/flat_timing.py $(CHECKS_FLAT_ARGS) --out $(CHECKS_BUILD)/flat \
+		--func-sdc constraints/rename_func.sdc --shift-sdc constraints/rename_shift.sdc
+
+# functional constraints with a setup uncertainty of most of the period
+check-flat-timing-fault:
+	@$(call checks_fault,$(PYTHON) checks/flat_timing.py $(CHECKS_FLAT_ARGS) --out $(CHECKS_BUILD)/flat_fault \
+		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc constraints/rename_shift.sdc --modes func --corners slow,flat timing)
