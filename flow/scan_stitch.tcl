@@ -244,6 +244,9 @@ foreach {clock_name count} $plan {
   }
 }
 
+# the chain inverters are new cells, so their supply pins join the rails here
+global_connect
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach {index clock_name length last} $lengths {
   puts $report "chain $index clock $clock_name flops $length last $last"

@@ -1,0 +1,111 @@
+THREADS ?= 8
+SYNTH_THREADS ?= $(THREADS)
+PNR_THREADS ?= $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+PYTHON ?= python3
+
+include tools/tools.mk
+include tools/pnr.mk
+include tools/ci.mk
+include tools/checks.mk
+include checks/checks.mk
+
+LEVELS = rename_tile rename
+SIGNOFF_OUT = build/signoff
+TILE_PLACED = $(call pnr_results,rename_tile)/3_place
+
+.PHONY: ci model lock function early check-floorplan signoff views \
+	$(foreach level,$(LEVELS),lock-$(level) function-$(level) early-$(level))
+
+model:
+	$(PYTHON) -m unittest discover -s model
+
+# sign-off by level, each run in its own folder
+EARLY_rename_tile = $(TILE_PLACED).def
+EARLY_rename ?= build/rename/synth/rename.v
+
+define signoff_level
+lock-$(1):
+	signoff run signoff/$(1).toml --only lock --out $(SIGNOFF_OUT)/$(1).lock
+
+function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1).function
+
+early-$(1):
+	signoff run signoff/$(1).toml --early $$(EARLY_$(1)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+lock: $(addprefix lock-,$(LEVELS))
+function: $(addprefix function-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+early-rename_tile check-floorplan check-placed eqcheck-placed check-cases: pnr-tile-place
+early-rename: synth-rename
+
+check-floorplan:
+	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def
+
+# whole sign-off from a clean checkout, the tile first since the top's run needs its verdict
+# the sign-off runs stay off lines that call make, since `make -n` runs those lines
+TOP_PLACED = $(call pnr_results,rename)/3_place
+SIGNOFF_EXITS = $(SIGNOFF_OUT)/exits.txt
+
+signoff: pnr-all
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_EXITS)
+	signoff run signoff/rename_tile.toml -j $(SIGNOFF_JOBS); echo "rename_tile $$?" >> $(SIGNOFF_EXITS)
+	signoff run signoff/rename.toml -j $(SIGNOFF_JOBS); echo "rename $$?" >> $(SIGNOFF_EXITS)
+	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def \
+		--top-def $(TOP_PLACED).def; echo "floorplan $$?" >> $(SIGNOFF_EXITS)
+	$(MAKE) --no-print-directory checks; echo "checks $$?" >> $(SIGNOFF_EXITS)
+	cat $(SIGNOFF_EXITS)
+	! grep -v ' 0$$' $(SIGNOFF_EXITS) > /dev/null
+
+# hand-off views
+VIEWS = build/views
+
+define view_level
+	cp $(call pnr_results,$(1))/6_final.gds $(VIEWS)/$(1).gds
+	cp $(call pnr_results,$(1))/$(1).lef $(call pnr_results,$(1))/$(1)_slow.lib $(call pnr_results,$(1))/$(1)_fast.lib $(VIEWS)/
+	cp $(call pnr_results,$(1))/6_final.v $(VIEWS)/$(1).v
+	cp $(call pnr_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
+	cp $(call pnr_results,$(1))/6_final.sdc $(VIEWS)/$(1).sdc
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS)/
+endef
+
+views: pnr-all
+	$(MAKE) --no-print-directory views-abstract
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(call view_level,rename_tile)
+	$(call view_level,rename)
+	ls -l $(VIEWS)
+
+# CI: the function checks beside the tile's flow through placement and the checks on it
+CI_LANES ?= 4
+CI_STEPS = model function-rename_tile function-rename synth pnr-tile-place check-placed check-floorplan \
+	eqcheck-placed early-rename_tile early-rename check-cases
+
+ci:
+	rm -rf $(CI_BUILD)
+	mkdir -p $(CI_BUILD)
+	@$(MAKE) --no-print-directory -k -j $(CI_LANES) $(addprefix ci-step-,$(CI_STEPS)); status=$$?; \
+	echo; cat $(CI_BUILD)/steps.txt; \
+	for step in $(CI_STEPS); do grep -q "^$$step " $(CI_BUILD)/steps.txt || echo "$$step not run"; done; \
+	exit $$status
+
+ci-step-pnr-tile-place: ci-step-synth
+ci-step-early-rename: ci-step-synth
+ci-step-check-placed ci-step-check-floorplan ci-step-eqcheck-placed ci-step-early-rename_tile ci-step-check-cases: \
+	ci-step-pnr-tile-place
+
+# steps on the placed tile take it as it is, so that steps side by side never start the flow again
+ci-step-%:
+	@mkdir -p $(CI_BUILD); start=$$(date +%s); \
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(if $(filter pnr-tile-place,$*),,-o pnr-tile-place) $* \
+		> $(CI_BUILD)/$*.log 2>&1; status=$$?; \
+	if [ $$status = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	printf '%-20s %-5s %5d s\n' $* $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/steps.txt; \
+	if [ $$status != 0 ]; then tail -n 30 $(CI_BUILD)/$*.log; fi; \
+	exit $$status

@@ -1,0 +1,90 @@
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set faults 0
+
+proc fault { id message } {
+  global faults
+  incr faults
+  utl::warn FLW $id $message
+}
+
+# constraints
+# an object that matches nothing is only a warning to the timer, so any warning while reading fails here
+foreach sdc $::env(CHECK_SDC) {
+  if { [catch {tee -variable text [list read_sdc $sdc]} message] } {
+    fault 971 "$sdc does not read: $message"
+    continue
+  }
+  set warnings [regexp -all -line {^\[WARNING} $text]
+  if { $warnings > 0 } {
+    fault 972 "$sdc gave warnings while reading ($warnings), as for a constraint that matches nothing"
+  }
+}
+
+# unconstrained endpoints, unclocked registers, loops
+if { ![check_setup -verbose] } {
+  fault 973 "the constraints leave endpoints unconstrained or registers unclocked"
+}
+
+# legal placement
+if { [catch {check_placement -verbose} message] } {
+  fault 974 "illegal placement: $message"
+}
+
+# macros: fixed, inside the core, upright or mirrored, apart
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    fault 975 "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    fault 975 "macro $name reaches outside the core"
+  }
+  if { [$inst getOrient] ni {R0 R180 MX MY} } {
+    fault 975 "macro $name is turned to [$inst getOrient]"
+  }
+  foreach other [lrange $macros [expr { [lsearch -exact $macros $inst] + 1 }] end] {
+    set other_box [$other getBBox]
+    if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      fault 975 "macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# supply pins: each on a supply net of its own kind that reaches a port
+set open {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if { $kind ni {POWER GROUND} } {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ne $kind || [llength [$net getBTerms]] == 0 } {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if { [llength $open] > 0 } {
+  fault 976 "[llength $open] of $supply_pins supply pins are not on a fed supply net, such as [lrange $open 0 4]"
+}
+
+if { $faults > 0 } {
+  utl::error FLW 979 "[$block getName]: $faults faults in the placed design"
+}
+utl::info FLW 978 "[$block getName]: constraints, placement, [llength $macros] macros and $supply_pins supply pins checked"

@@ -1,0 +1,2 @@
+# the renamed operands lose their output budget
+unset_output_delay -clock clk [get_ports opd_*]
