@@ -10,6 +10,9 @@ gds = "build/pnr/rename_tile/results/asap7/rename_tile/base/6_final.gds"
 # x = 143.64 um puts its crossings farthest from the tile's M5 straps of either rail (3.5 um for VDD and 3.9 um
 # for VSS at the west edge), so its crossings are the sources
 [power]
+# the workload run marks its steady window, after the pipes fill and before they drain
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [
   ["M6", 4.316, 1.053], ["M6", 9.716, 1.053], ["M6", 15.116, 1.053], ["M6", 20.516, 1.053], ["M6", 25.916, 1.053], ["M6", 31.316, 1.053], ["M6", 36.716, 1.053], ["M6", 42.116, 1.053], ["M6", 47.516, 1.053], ["M6", 52.916, 1.053], ["M6", 58.316, 1.053],
   ["M6", 4.316, 6.453], ["M6", 9.716, 6.453], ["M6", 15.116, 6.453], ["M6", 20.516, 6.453], ["M6", 25.916, 6.453], ["M6", 31.316, 6.453], ["M6", 36.716, 6.453], ["M6", 42.116, 6.453], ["M6", 47.516, 6.453], ["M6", 52.916, 6.453], ["M6", 58.316, 6.453],
