@@ -29,7 +29,7 @@ lock-$(1):
 	signoff run signoff/$(1).toml --only lock --out $(SIGNOFF_OUT)/$(1).lock
 
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1).function
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1).function
 
 early-$(1):
 	signoff run signoff/$(1).toml --early $$(EARLY_$(1)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1).early

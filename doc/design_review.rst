@@ -54,7 +54,7 @@ First review
      - serious
      - With ``scan_en`` held high in the flow, clock gates pass no edge and gated registers go untimed in shift.
      - The flow's constraints leave ``scan_en`` free, and sign-off's modes set it by case analysis.
-     - Flow SDCs; shift hold at the fast corner before routing (not yet run)
+     - Flow SDCs; shift hold at the fast corner after the tree, +7.3 ps in the tile and +9.3 ps in the top (runs/clock_trees.rst)
    * - R9
      - minor
      - ``dec_ready`` and ``dsp_valid`` stay high until the first edge after ``rst_n`` falls.
@@ -69,12 +69,12 @@ First review
      - serious
      - Counting writers in cycle 1 puts the map-update loop about 100 ps over the period.
      - Counts are taken ahead of IN on the decode path. The delayed ready clear is kept as a fallback.
-     - Trial synthesis and placed timing of both levels (runs/)
+     - Placed timing of both levels, worst loop path +79 ps at the top and +78 ps in the tile (doc/plan.rst), routed tile +40.9 ps
    * - R12
      - serious
      - About 690 signals run along the spine, more than a 36 um spine can carry after the grid.
      - The restore copy takes eight beats on 76 wires and the spine is sized from the full bus list.
-     - Floorplan derivation in the plan, top global route (not yet run)
+     - Floorplan derivation in the plan; the top's global route ends with 3 overflowed tracks, at the dispatch pins on the south edge and not in the spine (runs/top_dispatch_pins.rst)
    * - R13
      - serious
      - Port buffers in rows along the die edges have no rails or taps.
@@ -89,7 +89,7 @@ First review
      - minor
      - Insertion delay from the corner was about 545 ps against 600.
      - Wide feed and trunk wires and a shallow tile tree.
-     - Flat timing of insertion delay and skew (not yet run)
+     - ``make check-clock-tree`` on flat timing: 383 ps insertion and 51 ps skew at the slow corner
 
 Second reading of the plan
 --------------------------
@@ -117,7 +117,7 @@ Second reading of the plan
      - serious
      - The drop along the tile's M6 straps, fed only at the top's M7 crossings, was counted at neither level.
      - The tile's IR sources are placed only where the top's M7 straps cross its M6 straps, at the worst column offset.
-     - Tile IR run with those sources (not yet run)
+     - Tile sign-off with sources at the crossings: 0.30% on VDD, 0.25% on VSS (runs/signoff_tile.rst)
    * - R19
      - serious
      - An APB access in its access phase when the APB reset ends is lost or hangs.
