@@ -74,7 +74,7 @@ First review
      - serious
      - About 690 signals run along the spine, more than a 36 um spine can carry after the grid.
      - The restore copy takes eight beats on 76 wires and the spine is sized from the full bus list.
-     - Floorplan derivation in the plan; the top's global route ends with 3 overflowed tracks, at the dispatch pins on the south edge and not in the spine (runs/top_dispatch_pins.rst)
+     - Floorplan derivation in the plan; the top's global route ends with 3 overflowed tracks and the detailed route with 2 markers at the southwest corner (runs/top_dispatch_pins.rst)
    * - R13
      - serious
      - Port buffers in rows along the die edges have no rails or taps.
