@@ -1,0 +1,25 @@
+name,figure,value
+rename_tile,bench_envelope_all_flags_ops_per_cycle,3.2
+rename_tile,bench_envelope_all_flags_short_ops_per_cycle,5.633
+rename_tile,bench_envelope_flags3_ops_per_cycle,8
+rename_tile,bench_envelope_flags4_ops_per_cycle,6
+rename_tile,bench_envelope_integer_late_ops_per_cycle,7.267
+rename_tile,bench_envelope_integer_ops_per_cycle,8
+rename_tile,bench_envelope_vector_ops_per_cycle,8
+rename_tile,bench_max_latency_cycles,4
+rename_tile,bench_ops_per_cycle,8
+rename_tile,bench_steady_end_ns,2365.3
+rename_tile,bench_steady_start_ns,143.3
+rename_tile,bench_wakeup_tags_per_cycle,11
+rename_tile,cell_area_um2,2252.04
+rename_tile,core_area_um2,3923.77
+rename_tile,die_area_um2,4060.24
+rename_tile,excepted_endpoints,0
+rename_tile,exceptions,2
+rename_tile,hold_slack_ns,0.011377
+rename_tile,period_ns,1.111
+rename_tile,power_mw,4.31677
+rename_tile,setup_slack_ns,0.040902
+rename_tile,synth_cells,16603
+rename_tile,timed_endpoints,4340
+rename_tile,wire_length_um,147482
