@@ -27,7 +27,7 @@ PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FIL
 
 .PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
 	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-route \
-	pnr-top-final pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate
+	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
 
@@ -95,13 +95,22 @@ pnr-top-route: pnr-top-grt
 pnr-top-final: pnr-top-route
 	$(PNR_TOP_ORFS) finish
 
-pnr-top: pnr-top-final
+# ECO on the routed top as the variant eco (Vt of the tiles' leaf clock buffers, net names), then its final views
+PNR_TOP_ECO = $(PNR_BUILD)/rename/results/asap7/rename/eco
+
+pnr-top-eco: pnr-top-final
+	mkdir -p $(PNR_TOP_ECO) $(PNR_BUILD)/rename/logs/asap7/rename/eco $(PNR_BUILD)/rename/reports/asap7/rename/eco
+	cp $(PNR_TOP_RESULTS)/5_route.sdc $(PNR_TOP_RESULTS)/6_1_fill.sdc $(PNR_TOP_ECO)/
+	$(PNR_TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PNR_ROOT)/flow/rename/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(PNR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+pnr-top: pnr-top-eco
 
 # flat timing of the routed levels at each corner, tiles by their own netlist and parasitics
 pnr_flat = $(PNR_TOP_ORFS) FLAT_CORNER=$(1) FLAT_TILE_NETLIST=$(PNR_TILE_RESULTS)/6_final.v \
-	FLAT_TILE_SPEF=$(PNR_TILE_RESULTS)/6_final.spef FLAT_TOP_NETLIST=$(PNR_TOP_RESULTS)/6_final.v \
-	FLAT_TOP_SPEF=$(PNR_TOP_RESULTS)/6_final.spef FLAT_SDC=$(PNR_ROOT)/constraints/rename_func.sdc \
-	FLAT_REPORT=$(PNR_BUILD)/rename/reports/asap7/rename/base/flat_$(1).rpt \
+	FLAT_TILE_SPEF=$(PNR_TILE_RESULTS)/6_final.spef FLAT_TOP_NETLIST=$(PNR_TOP_ECO)/6_final.v \
+	FLAT_TOP_SPEF=$(PNR_TOP_ECO)/6_final.spef FLAT_SDC=$(PNR_ROOT)/constraints/rename_func.sdc \
+	FLAT_REPORT=$(PNR_BUILD)/rename/reports/asap7/rename/eco/flat_$(1).rpt \
 	RUN_SCRIPT=$(PNR_ROOT)/flow/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$(1) run
 
 pnr-flat:
@@ -118,15 +127,15 @@ pnr-place:
 
 # pictures of the routed levels, drawn by OpenROAD and reduced to a small palette
 PNR_IMAGES ?= $(PNR_ROOT)/doc/images
-pnr_image = IMAGE_DEF=$(call pnr_results,$(1))/6_final.def IMAGE_LEFS="$(2)" IMAGE_LAYERS="$(3)" IMAGE_WIRES=1 IMAGE_WIDTH=900 \
+pnr_image = IMAGE_DEF=$(4)/6_final.def IMAGE_LEFS="$(2)" IMAGE_LAYERS="$(3)" IMAGE_WIRES=1 IMAGE_WIDTH=900 \
 	IMAGE_PNG=$(PNR_BUILD)/$(1)_routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(PNR_ROOT)/flow/images.tcl \
 	> $(PNR_BUILD)/$(1)_image.log 2>&1 && \
 	convert $(PNR_BUILD)/$(1)_routed.png -resize 500x500 -colors 16 PNG8:$(PNR_IMAGES)/$(1)_placed.png
 
 pnr-images:
 	mkdir -p $(PNR_IMAGES)
-	$(call pnr_image,rename_tile,,M6)
-	$(call pnr_image,rename,$(PNR_TILE_RESULTS)/rename_tile.lef,M3)
+	$(call pnr_image,rename_tile,,M6,$(PNR_TILE_RESULTS))
+	$(call pnr_image,rename,$(PNR_TILE_RESULTS)/rename_tile.lef,M3,$(PNR_TOP_ECO))
 
 # global route estimate on the repaired placement, for congestion
 pnr_route = FLOORPLAN_TCL=$(PNR_FLOORPLAN)/floorplan.tcl ROUTE_ODB=$(call pnr_results,$(1))/3_6_place_repair_timing.odb \
