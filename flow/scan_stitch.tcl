@@ -237,6 +237,9 @@ foreach {clock_name count} $plan {
       }
       if { [llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0 } {
         odb::dbNet_destroy $tied
+      } else {
+        # a tie that still feeds other pins keeps the port's name, which the netlist writer would join to the port
+        $tied rename "scan_out_${index}_tie"
       }
     }
     $scan_out connect $net

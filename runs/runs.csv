@@ -7,3 +7,8 @@ top_route_m7_free,2026-12-20,9ea76d7+,rename,detailed route,,,,3,2,38473,no M7 a
 top_route_pins_moved,2026-12-20,9ea76d7+,rename,detailed route,,,,2,85,,westmost dispatch column started after the corner pins: jogs at the south pins came back (66 M6 shorts and 19 V6); change reverted and top_route_m7_free kept
 signoff_tile,2026-12-20,9ea76d7+,rename_tile,sign-off,40.9,0,11.4,,0,2252,SIGNOFF FAIL: mutants 80% (85 needed); sdc shift-mode port budgets not listed; record has no row; all layout and timing checks pass; IR 0.30% VDD 0.25% VSS
 signoff_top_partial,2026-12-20,9ea76d7+,rename,sign-off (--only layout and timing),48.9,0,9.0,3,2,38473,placement grid lvs parasitics electrical slack corners pass; routing power ir clocks sdc macros levels not finished when recorded; drc left out; area includes the eight tiles
+top_route_spine_keepout,2026-12-20,9272c74+,rename,detailed route,21.5,0,10.0,6,0,38458,dispatch pins two M7 tracks clear of the corner pins and an M7 keep-out along both spine edges: no router marker; stock tree; flat skew 94.1 ps slow and 53.2 fast; slack and hold after repair at global route
+top_clock_slvt,2026-12-20,9272c74+,rename,detailed route,14.5,0,10.0,6,0,38410,tree in SLVT buffers at a 35 ps slew aim: flat insertion 249.5 to 336.3 ps slow and 156.7 to 210.3 fast; flat skew 86.8 ps slow and 53.6 fast; slack and hold after repair at global route
+top_clock_eco,2026-12-20,9272c74+,rename,clock ECO,23.6,0,9.5,,0,38410,Vt of five tiles' leaf clock buffers on the routed top: flat skew 78.4 ps slow (257.9 to 336.3) and 49.9 fast (160.4 to 210.3); flat setup +23.6 ps and hold +7.3 ps fast
+signoff_tile_pass,2026-12-20,01b0a78,rename_tile,sign-off,40.9,0,11.4,,0,2252,SIGNOFF PASS with --record; IR 0.312% VDD 0.258% VSS; power 4.32 mW in the workload's steady window
+signoff_top_eco,2026-12-20,9272c74+,rename,sign-off,32.7,0,9.1,6,0,38410,SIGNOFF FAIL: all layout timing power and deck checks pass (IR 1.12% VDD and 0.95% VSS); scan_out[16] tie net under the port's name failed structure and equiv until the ECO renamed it; rtl (netlist older than the RTL) crossings unread inputs coverage mutants levels and record fail

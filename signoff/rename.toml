@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/rename/synth/rename.v"
-def = "build/pnr/rename/results/asap7/rename/base/6_final.def"
-gds = "build/pnr/rename/results/asap7/rename/base/6_final.gds"
+def = "build/pnr/rename/results/asap7/rename/eco/6_final.def"
+gds = "build/pnr/rename/results/asap7/rename/eco/6_final.gds"
 
 # each bump feeds the M9 straps of its rail under its 20 um pad (checkerboard at 50 um), taken at five points on each
 [power]
@@ -63,3 +63,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.err_clear", "u_apb.hold", "u_apb.map_request", "u_cond_block.err_open", "u_events.err_retire", "u_ingress.err_credit", "u_readout.core_reset", "u_readout.map_ack"]
+reason = "level mode bits, sticky error bits, the core reset status and the map readout's request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_reset_sync.stages"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.map_tile", "u_apb.map_entry"]
+to = ["u_readout.tile", "u_readout.ro_index"]
+reason = "the readout address is held by the APB side from before the request until the acknowledge, and the core side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout.map_data"]
+to = ["u_apb.prdata_q"]
+reason = "the readout data is held by the core side from before the acknowledge until the request falls, and the APB side takes it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "CTRL holds two bits, so the write data above bit 1 is not stored"

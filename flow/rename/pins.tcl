@@ -106,6 +106,38 @@ set edge [expr { round(2 * $length * $units) }]
 set die_top [expr { round($die_y1 * $units) }]
 set die_right [expr { round($die_x1 * $units) }]
 
+# core clock and reset enter at the southwest corner and run north over the tile on M7
+set corner_tracks {}
+if { [dict exists $pins corner] } {
+  set names [ordered [dict get $pins corner]]
+  set tracks [free_tracks M7 x [expr { round(0.5 * $units) }] [expr { round(3.0 * $units) }] 0 $edge]
+  set step [expr { max(1, [llength $tracks] / [llength $names]) }]
+  set i 0
+  foreach name [lsort -decreasing $names] {
+    set track [lindex $tracks [expr { $i * $step }]]
+    lappend corner_tracks $track
+    place_pin -pin_name $name -layer M7 -location [list [expr { double($track) / $units }] [expr { $length / 2 }]] \
+      -pin_size [list 0.032 $length]
+    incr i
+  }
+}
+
+# the clock wire keeps the tree's double spacing from its pin, so a signal pin on the next track cannot run
+# straight north and jogs on M6 inside the tile's obstruction. Decode and dispatch pins keep two tracks clear.
+set corner_keep [expr { 2 * [[$tech findLayer M7] getPitch] }]
+proc clear_of_corner { tracks corners keep } {
+  lmap track $tracks {
+    set near 0
+    foreach corner $corners {
+      if { abs($track - $corner) <= $keep } {
+        set near 1
+      }
+    }
+    if { $near } continue
+    set track
+  }
+}
+
 # decode and dispatch: a lane's fields over its tile column, lanes c and c+4 together;
 # one-bit controls in the middle channel, where the allocation sits
 foreach {side y_edge} [list north $die_top south 0] {
@@ -135,7 +167,8 @@ foreach {side y_edge} [list north $die_top south 0] {
     set x0 [expr { round(($column * ($tile_side + $channel) + 1.0) * $units) }]
     set x1 [expr { round((($column + 1) * $tile_side + $column * $channel - 1.0) * $units) }]
     set names [ordered $members]
-    foreach name $names x [spread $names [free_tracks M7 x $x0 $x1 $y_low $y_high]] {
+    set tracks [clear_of_corner [free_tracks M7 x $x0 $x1 $y_low $y_high] $corner_tracks $corner_keep]
+    foreach name $names x [spread $names $tracks] {
       place_pin -pin_name $name -layer M7 -location [list [expr { double($x) / $units }] $y] -pin_size [list 0.032 $length]
     }
   }
@@ -143,7 +176,8 @@ foreach {side y_edge} [list north $die_top south 0] {
     set x0 [expr { round((2 * $tile_side + $channel + 1.0) * $units) }]
     set x1 [expr { round((2 * $tile_side + 2 * $channel - 1.0) * $units) }]
     set names [ordered $shared]
-    foreach name $names x [spread $names [free_tracks M7 x $x0 $x1 $y_low $y_high]] {
+    set tracks [clear_of_corner [free_tracks M7 x $x0 $x1 $y_low $y_high] $corner_tracks $corner_keep]
+    foreach name $names x [spread $names $tracks] {
       place_pin -pin_name $name -layer M7 -location [list [expr { double($x) / $units }] $y] -pin_size [list 0.032 $length]
     }
   }
@@ -182,19 +216,6 @@ foreach {side x_low x_high x} [list east [expr { $die_right - $edge }] $die_righ
     set layer [lindex [lsearch -inline -integer -index 0 $slots $y] 1]
     set width [expr { [[$tech findLayer $layer] getWidth] / double($units) }]
     place_pin -pin_name $name -layer $layer -location [list $x [expr { double($y) / $units }]] -pin_size [list $length $width]
-  }
-}
-
-# core clock and reset enter at the southwest corner and run north over the tile on M7
-if { [dict exists $pins corner] } {
-  set names [ordered [dict get $pins corner]]
-  set tracks [free_tracks M7 x [expr { round(0.5 * $units) }] [expr { round(3.0 * $units) }] 0 $edge]
-  set step [expr { max(1, [llength $tracks] / [llength $names]) }]
-  set i 0
-  foreach name [lsort -decreasing $names] {
-    set x [expr { double([lindex $tracks [expr { $i * $step }]]) / $units }]
-    place_pin -pin_name $name -layer M7 -location [list $x [expr { $length / 2 }]] -pin_size [list 0.032 $length]
-    incr i
   }
 }
 
