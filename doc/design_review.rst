@@ -88,8 +88,8 @@ First review
    * - R15
      - minor
      - Insertion delay from the corner was about 545 ps against 600.
-     - Wide feed and trunk wires and a shallow tile tree.
-     - ``make check-clock-tree`` on flat timing: 383 ps insertion and 51 ps skew at the slow corner
+     - A shallow tile tree, an SLVT tree at the top and a Vt ECO on the tiles' leaf clock buffers. The hand-built feed was tried and dropped, since it added 60 ps.
+     - Flat timing of the routed levels: at most 336 ps insertion and 78 ps skew at the slow corner (runs/top_clock_tree.rst)
 
 Second reading of the plan
 --------------------------

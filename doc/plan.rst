@@ -122,7 +122,19 @@ The loop is budgeted at the tile's broadcast pins. The top must deliver ``bc_*``
 Clock tree
 ----------
 
-From the corner pin a buffered feed runs north to the spine and east to its midpoint, where a balanced tree drives the four tile columns. Each branch feeds the clock pins of the two tiles of its column, at the centre of the tiles' spine edges, and the top registers of that spine section through delay that matches the tiles' own latency. The targets are an insertion delay of at most 600 ps at every corner, from ``clk`` to any register of either level, and a skew of at most 100 ps, both on flat timing. The first estimate at the slow corner was 270 to 290 ps for the feed and the tree and about 230 ps inside a tile, so about 545 ps with derates. The feed and trunk therefore use wide wires on M5 and M6 and large buffers, and the tile keeps its tree shallow.
+The core clock enters at the southwest corner. The targets are an insertion delay of at most 600 ps at every corner, from ``clk`` to any register of either level, and a skew of at most 100 ps, both on flat timing. The first estimate at the slow corner was 270 to 290 ps from the pin to the tiles' clock pins and about 230 ps inside a tile, so about 545 ps with derates.
+
+Inside a tile the tree has three to four levels (a root, leaf buffers and the map's clock gates) and a latency of 123 to 168 ps at the slow corner. At the top the tree builder drives the spine's registers, clock gates and the eight tile clock pins from the corner pin with SLVT buffers and a slew aim of 35 ps, and balances each tile pin by the latency of the tile's timing view. A clock ECO after routing then sets the Vt of each tile's own leaf buffer so that the tile's registers meet the mean arrival of the top's registers. The first plan's hand-built feed to the spine's midpoint with a balanced tree to the four tile columns was built and measured, and it was dropped: it added about 60 ps of insertion delay and left the spread of the top's gated branches unchanged (runs/top_clock_tree.rst).
+
+============================ ================== ================
+Figure (flat, derates in)    slow corner        fast corner
+============================ ================== ================
+insertion delay              257.9 to 336.3 ps  160.4 to 210.3 ps
+skew, latest late arrival
+less earliest early arrival  78.4 ps            49.9 ps
+============================ ================== ================
+
+The map-update loop launches in the spine and captures in every tile, so the tiles' registers are aimed at the top's mean arrival rather than at their own pins.
 
 Power grid
 ----------
@@ -157,3 +169,19 @@ Level           Cells  Flops Main contents
 =============== ====== ===== ==========================================================
 
 These are trial synthesis counts before scan, clock tree and repair, which add 10 to 20%. The unique total is 39,500 cells and the placed total 155,700, against the first estimate of 36,000 and 190,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9ea76d7. The routed tile signed off on it without a change to the RTL, and no report of the routed top called for one. Later RTL changes need a reason from a report, a review or a failing test.
+
+The outline at freeze follows from 54% tile utilization with the channels and the spine derived above.
+
+================ ============
+Figure           Value
+================ ============
+width            279.18 um
+height           178.74 um
+die_area_um2     49,900.6
+tile             63.72 um square
+================ ============
