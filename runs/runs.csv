@@ -12,3 +12,5 @@ top_clock_slvt,2026-12-20,9272c74+,rename,detailed route,14.5,0,10.0,6,0,38410,t
 top_clock_eco,2026-12-20,9272c74+,rename,clock ECO,23.6,0,9.5,,0,38410,Vt of five tiles' leaf clock buffers on the routed top: flat skew 78.4 ps slow (257.9 to 336.3) and 49.9 fast (160.4 to 210.3); flat setup +23.6 ps and hold +7.3 ps fast
 signoff_tile_pass,2026-12-20,01b0a78,rename_tile,sign-off,40.9,0,11.4,,0,2252,SIGNOFF PASS with --record; IR 0.312% VDD 0.258% VSS; power 4.32 mW in the workload's steady window
 signoff_top_eco,2026-12-20,9272c74+,rename,sign-off,32.7,0,9.1,6,0,38410,SIGNOFF FAIL: all layout timing power and deck checks pass (IR 1.12% VDD and 0.95% VSS); scan_out[16] tie net under the port's name failed structure and equiv until the ECO renamed it; rtl (netlist older than the RTL) crossings unread inputs coverage mutants levels and record fail
+placement_tile,2026-12-20,344d6be,rename_tile,placement,53.6,0,4.5,41,,2224,after repair; loop inside the tile +78.1 ps map write +84.0 ps ready clear
+placement_top,2026-12-20,344d6be,rename,placement,76.5,0,2.0,5,,,after repair; worst loop path +79.0 ps; before repair -116.6 ps on the wakeup bus to the far tile
