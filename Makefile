@@ -101,10 +101,10 @@ ci-step-check-placed ci-step-check-floorplan ci-step-eqcheck-placed ci-step-earl
 	ci-step-pnr-tile-place
 
 # steps on the placed tile take it as it is, so that steps side by side never start the flow again
-# each step runs without -k, because the flow's makefile under -k gives up on an output that a stage writes beside its database
+# each step runs serially and without -k, because the flow's makefile gives up on an output that a stage writes beside its database when it is run in parallel
 ci-step-%:
 	@mkdir -p $(CI_BUILD); start=$$(date +%s); \
-	$(MAKE) --no-print-directory --no-keep-going THREADS=$(CI_THREADS) $(if $(filter pnr-tile-place,$*),,-o pnr-tile-place) $* \
+	$(MAKE) --no-print-directory --no-keep-going -j1 THREADS=$(CI_THREADS) $(if $(filter pnr-tile-place,$*),,-o pnr-tile-place) $* \
 		> $(CI_BUILD)/$*.log 2>&1; status=$$?; \
 	if [ $$status = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
 	printf '%-20s %-5s %5d s\n' $* $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/steps.txt; \
