@@ -215,6 +215,8 @@ module rename_tb;
   int flush_per_mille = 0;
   bit extra_credit = 0;
   int manual_wakeups [$];
+  int port_wakeup_port [$];
+  int port_wakeup_tag [$];
   bit reset_junk = 0;
   int reset_assert = 0;
   bit reset_release = 0;
@@ -278,6 +280,7 @@ module rename_tb;
   bit [31:0] job_rdata = 0;
   bit job_err = 0;
   int job_waits = 0;
+  realtime job_start = 0;
   bit apb_checks_on = 0;
   bit sweep_on = 0;
   int sweep_next = 0;
@@ -570,6 +573,19 @@ module rename_tb;
   endfunction
 
   function automatic void place_manual_wakeups(inout inputs_t in);
+    foreach (port_wakeup_port[n]) begin
+      int port;
+      bit [7:0] tag;
+      port = port_wakeup_port[n];
+      tag = 8'(port_wakeup_tag[n]);
+      if (in.wk[port].flags_valid)
+        fail($sformatf("bench: wakeup port %0d taken before a directed flags wakeup", port));
+      in.wk[port].flags_valid = 1;
+      in.wk[port].flags_tag = tag;
+      backend.note_wakeup(FLAGS_CLASS, tag, int'(cycle));
+    end
+    port_wakeup_port.delete();
+    port_wakeup_tag.delete();
     foreach (manual_wakeups[n]) begin
       int cls;
       bit [7:0] tag;
@@ -1006,6 +1022,7 @@ module rename_tb;
     job_rdata = rdata;
     job_err = err;
     job_waits = waits;
+    job_start = start_time;
     apb_accesses++;
     if (err)
       apb_errors++;
@@ -1625,12 +1642,57 @@ module rename_tb;
       tick();
     wait_modes();
 
+    // core resets released one apb_pclk period apart against the six-cycle poll
+    for (int n = 0; n < 6; n++)
+      reset_guard_window(9 * n);
+
     apb(0, 16'h0004, 0, EXPECT_VALUE, 0);
     sweep_on = 1;
     stream_defaults();
     offer = 1;
     finish_sweep();
     drain();
+  endtask
+
+  // STATUS and map reads in turn across a core reset. A map read that starts within three apb_pclk
+  // cycles of a STATUS read still showing CORE_RESET must be refused.
+  task automatic reset_guard_window(int release_delay);
+    bit core_reset_seen;
+    realtime status_start;
+    int polls;
+    while (job_pending)
+      tick();
+    run(20);
+    reset_assert = 1;
+    tick();
+    run(CORE_RESET_CYCLES);
+
+    // polls start half an apb_pclk cycle after an edge, so the release falls at a known phase
+    @(posedge apb_pclk);
+    fork
+      begin
+        repeat (release_delay + 1)
+          @(cycle_done);
+        reset_release = 1;
+      end
+    join_none
+    polls = 0;
+    do begin
+      apb(0, 16'h0004, 0, EXPECT_STATUS);
+      core_reset_seen = job_rdata[0];
+      status_start = job_start;
+      apb(0, entry_address(random.range(0, 8), random.range(0, 64)), 0, EXPECT_MAP);
+      if (core_reset_seen && job_start - status_start < 30.5 && !job_err)
+        fail($sformatf("apb map read %0.1f ns after a STATUS read with CORE_RESET set: data 0x%0h, expected pslverr",
+                       job_start - status_start, job_rdata));
+      if (trace)
+        $display("reset guard %0d: CORE_RESET %0d, map read %0.1f ns later, pslverr %0d, %0.1f ns after rst_n rose",
+                 release_delay, core_reset_seen, job_start - status_start, job_err, job_start - reset_rise_time);
+      polls++;
+      if (polls > 40)
+        fail("bench: STATUS still shows CORE_RESET 40 polls into a reset");
+    end while (core_reset_seen || !rst_n);
+    run(20);
   endtask
 
   task automatic test_drain();
@@ -1781,6 +1843,7 @@ module rename_tb;
         wakeup_directed(operand, offset);
     clear_wins();
     clears_stay_on_their_tags();
+    flags_wakeup_ports();
 
     // register and flags results on every port at once, 11 tags a cycle
     drain();
@@ -2013,6 +2076,110 @@ module rename_tb;
         if (seen[i].src_ready != 3'b111 || !seen[i].flags_ready || !seen[i].dst_old_ready)
           fail($sformatf("lane %0d: a restored mapping reads not ready after a flush of unwoken allocations", i));
     end
+    backend_defaults();
+  endtask
+
+  function automatic bit flags_tag_free(int tag);
+    for (int n = model.head[FLAGS_CLASS]; n < model.tail[FLAGS_CLASS]; n++)
+      if (model.ring[FLAGS_CLASS][n % 256] == 8'(tag))
+        return 1;
+    return 0;
+  endfunction
+
+  // a free flags tag that shares the high or the low half of a tag's bits, or -1
+  function automatic int flags_neighbour(bit [7:0] tag, bit same_high, int start);
+    for (int n = 0; n < 16; n++) begin
+      int other;
+      if (same_high)
+        other = int'(tag & 8'hf0) + (start + n) % 16;
+      else
+        other = ((start + n) % 5) * 16 + int'(tag & 8'h0f);
+      if (other != int'(tag) && other < NUM_FLAG_PREGS && flags_tag_free(other))
+        return other;
+    end
+    return -1;
+  endfunction
+
+  // each flags tag is woken on every port while its bit is clear, and every lane reads it back. Free
+  // tags sharing its high or its low half are woken first and must leave it not ready. Free tags are
+  // used so that no result in flight is woken early.
+  task automatic flags_wakeup_ports();
+    dec_lane_t [7:0] writer;
+    dec_lane_t [7:0] probe;
+    int previous;
+    drain();
+    backend_defaults();
+    backend.retire_min = 1;
+    backend.retire_max = 2;
+    backend.retire_percent = 100;
+    backend.credit_min = 0;
+    backend.credit_max = 1;
+    previous = -1;
+    for (int step = 0; step < 8 * NUM_FLAG_PREGS; step++) begin
+      int port;
+      int near_high;
+      int near_low;
+      bit [7:0] tag;
+      port = (step + step / NUM_FLAG_PREGS) % 8;
+
+      // every lane reads the previous tag, and lane 7 takes the next
+      for (int i = 0; i < 8; i++) begin
+        writer[i] = plain_op();
+        writer[i].flags_read = 1;
+        probe[i] = plain_op();
+        probe[i].flags_read = 1;
+      end
+      writer[7].flags_write = 1;
+      forced_group = writer;
+      forced_valid = 1;
+      tick();
+      if (!accepted_now)
+        fail("bench: flags writer not accepted");
+      tag = model.last_group.lanes[7].flags_new_tag;
+      backend.held.push_back(FLAGS_CLASS * 256 + int'(tag));
+
+      // other tags woken as the probe is accepted
+      near_high = flags_neighbour(tag, 1, step);
+      near_low = flags_neighbour(tag, 0, step);
+      if (near_high < 0 || near_low < 0)
+        fail($sformatf("bench: no free flags tag beside %0d", tag));
+      port_wakeup_port.push_back((port + 3) % 8);
+      port_wakeup_tag.push_back(near_high);
+      port_wakeup_port.push_back((port + 5) % 8);
+      port_wakeup_tag.push_back(near_low);
+      forced_group = probe;
+      forced_valid = 1;
+      tick();
+      if (!accepted_now)
+        fail("bench: flags probe not accepted");
+      run(2);
+      if (!seen_dsp_valid || seen[7].flags_new_tag != tag)
+        fail("bench: flags writer not presented three cycles after acceptance");
+      for (int i = 0; i < 8 && previous >= 0; i++)
+        if (seen[i].flags_tag != 8'(previous) || !seen[i].flags_ready)
+          fail($sformatf("lane %0d: flags tag %0d woken on port %0d reads as tag %0d, ready %0d", i, previous,
+                         (step - 1 + (step - 1) / NUM_FLAG_PREGS) % 8, seen[i].flags_tag, seen[i].flags_ready));
+
+      // the tag's own wakeup after the probe's window, in the next writer's cycle on even steps
+      if (step % 2 == 1) begin
+        port_wakeup_port.push_back(port);
+        port_wakeup_tag.push_back(int'(tag));
+      end
+      tick();
+      if (!seen_dsp_valid)
+        fail("bench: flags probe not presented three cycles after acceptance");
+      for (int i = 0; i < 8; i++)
+        if (seen[i].flags_tag != tag || seen[i].flags_ready)
+          fail($sformatf("lane %0d: flags tag %0d reads as tag %0d, ready %0d, after wakeups of tags %0d on port %0d and %0d on port %0d",
+                         i, tag, seen[i].flags_tag, seen[i].flags_ready, near_high, (port + 3) % 8, near_low, (port + 5) % 8));
+      if (step % 2 == 0) begin
+        port_wakeup_port.push_back(port);
+        port_wakeup_tag.push_back(int'(tag));
+      end
+      backend.held.delete();
+      previous = int'(tag);
+    end
+    tick();
     backend_defaults();
   endtask
 
