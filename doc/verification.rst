@@ -1,0 +1,60 @@
+Verification
+============
+
+The top-level testbench (``tb/rename_tb.sv``) was written from the interface specification, independently of the RTL. Its reference model (``tb/rename_tb_pkg.sv``) follows the interface cycle by cycle and predicts ``dec_ready`` and every ``dsp_*`` output in every cycle, so the first difference stops the run with the cycle, lane and field. A back-end model presents wakeups on all eight ports, retires in order within a bound and returns credits. The APB master runs on a 10 ns ``apb_pclk`` whose phase is unrelated to ``clk``. The lane tiles are tested where they stand, through the top.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66 12
+
+   * - Run
+     - Contents
+     - Cycles
+   * - ``test=workload``
+     - peak workload: every lane renames predicated ops with all five lookups, all wakeup ports active, retire inside the envelope
+     - 2,152
+   * - ``test=random +seed=1``
+     - random traffic with in-group and cross-group dependencies, partial groups, conditional blocks across groups, ring wraps
+     - 4,920
+   * - ``test=random +seed=2``
+     - as above, another seed
+     - 4,974
+   * - ``test=flush``
+     - ``dec_valid`` held across a flush, back-to-back flushes, a flush in the last beat of a copy, a flush inside a block resumed with a new opener
+     - 4,769
+   * - ``test=reset``
+     - each reset alone in mid-traffic, ``rst_n`` falling between edges, a transfer and an APB access in the first cycle after each reset, the guard window
+     - 5,194
+   * - ``test=drain``
+     - free lists and credits drained with retire and credits stalled
+     - 4,841
+   * - ``test=envelope``
+     - full rate at a 14-cycle retire for integer, vector and three flags writers a group, and the lower rates outside the envelope
+     - 4,834
+   * - ``test=wakeup``
+     - the wakeup window (*p* - 3 to *p*), clear against wakeup, eleven tags a cycle, every flags tag woken on every port
+     - 6,252
+   * - ``test=apb``
+     - CTRL, STATUS, errors, pslverr cases and readout of every map entry
+     - 5,521
+
+The workload prints ``FIGURE ops_per_cycle`` (8.000) and ``FIGURE max_latency_cycles`` (4), which the specification's goals read, and it marks its steady window for the power analysis.
+
+Mutants
+-------
+
+The sign-off command's mutation check catches every drawn mutant of the tile and 28 of 30 (19 of 20 in control logic) at the top (commit of the testbench with the flags wakeup sweep). Three mutants of the top survive because no legal input sequence shows them at the ports:
+
+* bit 7 of a flags tag stuck at 0 in the allocation select, since flags tags stop at 71;
+* the reset of the flags free list's retire-free counter inverted, since under every legal retire the tags pushed equal the retire head's advance, so the counter holds its reset value;
+* the APB map-tile register loaded while a read waits, since the core side reads it only while the request is up, and the request rises at the edge that loads the correct value.
+
+Each was also built into a copy of the RTL, and all nine runs passed on it. That agrees with the reasoning but is not a proof. The retire-free counter is a weakness of the free list's design that these runs show: it carries no information under legal traffic.
+
+Own checks
+----------
+
+Besides the sign-off command, ``make checks`` runs the project's own short checks: a scan shift simulation through all 27 chains, a four-state simulation in which no control or dispatch output is unknown after reset, flat timing across both levels, and the targets that the command does not measure. Each is shown failing once on a bad input in ``tests/cases`` (``make check-faults``).
