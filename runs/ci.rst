@@ -1,0 +1,22 @@
+CI from a clean clone
+=====================
+
+``.ci/run`` was run on a fresh clone of commit 42c5e66 with an empty HOME, on this machine while layout runs of the top shared it (load 9 to 23 on 15 cores). It passed in 13 minutes 29 seconds.
+
+::
+
+   model                pass      0 s
+   synth                pass     38 s
+   pnr-tile-place       pass    161 s
+   check-placed         pass     67 s
+   check-floorplan      pass      2 s
+   eqcheck-placed       pass     13 s
+   early-rename         pass    274 s
+   function-rename_tile pass    391 s
+   check-cases          pass    123 s
+   early-rename_tile    pass    262 s
+   function-rename      pass    809 s
+
+The run before it failed at ``pnr-tile-place`` on a clean build: the flow's makefile, run in parallel, stopped on an output that a floorplan stage writes beside its database (``No rule to make target 2_1_floorplan.sdc``). Each step now runs serially inside its lane, and the lanes run side by side. The function step of the top, whose mutation runs take most of it, sets the critical path.
+
+The apt branch of ``.ci/run`` was not exercised, since every package it checks for was installed.
