@@ -7,7 +7,8 @@ CHECKS_KIT_MODELS ?= $(CHECKS_PLATFORM)/verilog/stdcell
 RTL_PACKAGE ?= rtl/rename_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
-checks_results = build/pnr/$(1)/results/asap7/$(1)/base
+# the top's last database is the ECO variant
+checks_results = build/pnr/$(1)/results/asap7/$(1)/$(if $(filter rename,$(1)),eco,base)
 checks_latest = $(firstword $(wildcard $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_6_place_repair_timing 3_place,$(call checks_results,$(1))/$(stage).odb)))
 checks_view = $(CHECKS_VIEWS)/$(1)
 
