@@ -9,7 +9,7 @@ CHECKS_TECH_LEF = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECKS_CELL_LEFS = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECKS_TILE_LEF = build/pnr/rename_tile/results/asap7/rename_tile/base/rename_tile.lef
 CHECKS_TILE_FINAL = build/pnr/rename_tile/results/asap7/rename_tile/base/6_final.def
-CHECKS_TOP_FINAL = build/pnr/rename/results/asap7/rename/base/6_final.def
+CHECKS_TOP_FINAL = build/pnr/rename/results/asap7/rename/eco/6_final.def
 CHECKS_CASES = tests/cases/targets
 
 CHECKS_TARGETS = check-vt check-utilization check-channels check-layers check-clock-tree check-ir

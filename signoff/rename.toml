@@ -66,8 +66,8 @@ reason = "scan chains are stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.err_clear", "u_apb.hold", "u_apb.map_request", "u_cond_block.err_open", "u_events.err_retire", "u_ingress.err_credit", "u_readout.core_reset", "u_readout.map_ack"]
-reason = "level mode bits, sticky error bits, the core reset status and the map readout's request and acknowledge, each through two flops"
+from = ["u_apb.err_clear", "u_apb.hold", "u_apb.map_request", "u_cond_block.err_open", "u_events.err_retire", "u_ingress.err_credit", "u_reset.stages[2]", "u_readout.map_ack"]
+reason = "level mode bits, sticky error bits, the last stage of the core reset pipeline as the reset status, and the map readout's request and acknowledge, each through two flops"
 
 [[crossing]]
 scheme = "reset"
@@ -83,9 +83,9 @@ reason = "the readout address is held by the APB side from before the request un
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_readout.map_data"]
-to = ["u_apb.prdata_q"]
-reason = "the readout data is held by the core side from before the acknowledge until the request falls, and the APB side takes it on the synchronized acknowledge"
+from = ["u_readout.map_data", "u_readout.map_error"]
+to = ["u_apb.prdata_q", "u_apb.pslverr_q"]
+reason = "the readout data and its error bit are held by the core side from before the acknowledge until the request falls, and the APB side takes them on the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
