@@ -120,3 +120,8 @@ IR drop           1.793% on the worst rail, tile and top summed at 1.25 times th
 
 The drc deck covered a sample of windows only, and the flat timing in the flow used the router's single
 extraction. The checks' flat timing took sign-off's corner parasitics.
+
+Crossings listed
+----------------
+
+The two crossing failures came from names that the frozen RTL changed against the netlist of the first sign-off: the APB side now takes the core reset status from the last stage of the reset pipeline (``u_reset.stages[2]``), and the readout's error bit (``u_readout.map_error``) crosses with the read data. The sign-off configuration was corrected to name the reset stage in the synchroniser entry and the error bit in the held-data entry. ``signoff run signoff/rename.toml --only crossings`` then passed 6 of 6 items on the same database, and a whole run followed.
