@@ -71,11 +71,11 @@ check-cases:
 	@$(call case_fails,$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(CASE_DIR)/pin_off_edge.def > $(CASE_DIR)/pin_off_edge.log 2>&1,pin_off_edge,off the north edge,$(CASE_DIR)/clean_floorplan.log)
 
 # the top's LEF and Liberty, made as the tile's are, one session a corner
-CI_TOP_RESULTS = $(call pnr_results,rename)
+CI_TOP_RESULTS = $(PNR_TOP_ECO)
 
 views-abstract:
 	cp $(CI_TOP_RESULTS)/6_final.odb $(CI_TOP_RESULTS)/6_views.odb
 	cp $(CI_TOP_RESULTS)/6_final.spef $(CI_TOP_RESULTS)/6_views.spef
 	grep -v '^set_driving_cell' $(CI_TOP_RESULTS)/6_final.sdc > $(CI_TOP_RESULTS)/6_views.sdc
-	$(PNR_TOP_ORFS) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
-	$(PNR_TOP_ORFS) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+	$(PNR_TOP_ORFS) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
+	$(PNR_TOP_ORFS) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract

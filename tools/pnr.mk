@@ -103,6 +103,7 @@ pnr-top-eco: pnr-top-final
 	cp $(PNR_TOP_RESULTS)/5_route.sdc $(PNR_TOP_RESULTS)/6_1_fill.sdc $(PNR_TOP_ECO)/
 	$(PNR_TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PNR_ROOT)/flow/rename/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(PNR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(PNR_TOP_ECO)/6_1_fill.sdc $(PNR_TOP_ECO)/6_final.sdc
 
 pnr-top: pnr-top-eco
 
