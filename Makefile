@@ -65,12 +65,15 @@ signoff: pnr-all
 # hand-off views
 VIEWS = build/views
 
+# the top's last database is its ECO variant
+view_results = $(if $(filter rename,$(1)),$(PNR_TOP_ECO),$(call pnr_results,$(1)))
+
 define view_level
-	cp $(call pnr_results,$(1))/6_final.gds $(VIEWS)/$(1).gds
-	cp $(call pnr_results,$(1))/$(1).lef $(call pnr_results,$(1))/$(1)_slow.lib $(call pnr_results,$(1))/$(1)_fast.lib $(VIEWS)/
-	cp $(call pnr_results,$(1))/6_final.v $(VIEWS)/$(1).v
-	cp $(call pnr_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
-	cp $(call pnr_results,$(1))/6_final.sdc $(VIEWS)/$(1).sdc
+	cp $(call view_results,$(1))/6_final.gds $(VIEWS)/$(1).gds
+	cp $(call view_results,$(1))/$(1).lef $(call view_results,$(1))/$(1)_slow.lib $(call view_results,$(1))/$(1)_fast.lib $(VIEWS)/
+	cp $(call view_results,$(1))/6_final.v $(VIEWS)/$(1).v
+	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
+	cp $(call view_results,$(1))/6_final.sdc $(VIEWS)/$(1).sdc
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS)/
 endef
 
