@@ -15,3 +15,4 @@ signoff_top_eco,2026-12-20,9272c74+,rename,sign-off,32.7,0,9.1,6,0,38410,SIGNOFF
 placement_tile,2026-12-20,344d6be,rename_tile,placement,53.6,0,4.5,41,,2224,after repair; loop inside the tile +78.1 ps map write +84.0 ps ready clear
 placement_top,2026-12-20,344d6be,rename,placement,76.5,0,2.0,5,,,after repair; worst loop path +79.0 ps; before repair -116.6 ps on the wakeup bus to the far tile
 signoff_top_rebuild,2026-12-20,0d03f84+,rename,sign-off,44.7,0,9.1,7,0,38416,SIGNOFF FAIL on crossings alone (10 unlisted clk to apb_pclk crossings and the err_clear synchronizer entry); rtl equiv structure coverage mutants and levels pass; top laid out again from the 09:14 netlist; ECO kept every leaf buffer SLVT and renamed no net; flat skew 77.0 ps slow and 48.4 fast; IR 1.12% VDD and 0.96% VSS
+signoff_top_pass,2026-12-20,95b6110,rename,sign-off,44.7,0,9.1,,0,38416,SIGNOFF PASS with --record after the crossing names were corrected; IR 1.12% VDD 0.96% VSS; power 55.32 mW
