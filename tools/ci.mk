@@ -7,7 +7,7 @@ CI_TILE_PLACED = $(call pnr_results,rename_tile)/3_place
 CI_TILE_MODES = flow func shift
 ci_pnr = $(PNR_EXE) -exit -no_init -threads $(CI_THREADS)
 
-.PHONY: check-placed eqcheck-placed check-cases views-abstract
+.PHONY: check-placed equivalence-placed check-cases views-abstract
 
 # constraints, placement, macros and supply pins of the placed tile, once for each mode's constraints
 ci_check_placed = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(1) CHECK_SDC="$(2)" $(ci_pnr) flow/check_placed.tcl > $(3) 2>&1
@@ -25,22 +25,22 @@ check-placed:
 # equivalence of the placed, stitched tile with its RTL
 # with scan_en held at 0 the chains carry nothing, but the scan outputs now show the last flop of each
 # chain, so they come off the reference and off a copy of the netlist
-EQCHECK_PLACED_DIR = build/rename_tile/eqcheck_placed
+EQUIVALENCE_PLACED_DIR = build/rename_tile/equivalence_placed
 
-eqcheck-placed: build/rename_tile/synth/rename_tile.v
-	rm -rf $(EQCHECK_PLACED_DIR)
-	mkdir -p $(EQCHECK_PLACED_DIR)/in
-	NETLIST_DB=$(CI_TILE_PLACED).odb NETLIST_OUT=$(EQCHECK_PLACED_DIR)/in/netlist.v NETLIST_REMOVE_PORTS='scan_out*' \
-		$(ci_pnr) flow/equivalence_netlist.tcl > $(EQCHECK_PLACED_DIR)/netlist.log 2>&1 \
-		|| { cat $(EQCHECK_PLACED_DIR)/netlist.log; exit 1; }
-	cp -r build/rename_tile/synth/stages $(EQCHECK_PLACED_DIR)/in/stages
+equivalence-placed: build/rename_tile/synth/rename_tile.v
+	rm -rf $(EQUIVALENCE_PLACED_DIR)
+	mkdir -p $(EQUIVALENCE_PLACED_DIR)/in
+	NETLIST_DB=$(CI_TILE_PLACED).odb NETLIST_OUT=$(EQUIVALENCE_PLACED_DIR)/in/netlist.v NETLIST_REMOVE_PORTS='scan_out*' \
+		$(ci_pnr) flow/equivalence_netlist.tcl > $(EQUIVALENCE_PLACED_DIR)/netlist.log 2>&1 \
+		|| { cat $(EQUIVALENCE_PLACED_DIR)/netlist.log; exit 1; }
+	cp -r build/rename_tile/synth/stages $(EQUIVALENCE_PLACED_DIR)/in/stages
 	gatesyn ref --top rename_tile $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-		--findings $(EQCHECK_PLACED_DIR)/in/ref.findings -o $(EQCHECK_PLACED_DIR)/in/ref.v $(RTL_FILES) \
-		> $(EQCHECK_PLACED_DIR)/ref.log 2>&1 \
-		|| { cat $(EQCHECK_PLACED_DIR)/ref.log; exit 1; }
+		--findings $(EQUIVALENCE_PLACED_DIR)/in/ref.findings -o $(EQUIVALENCE_PLACED_DIR)/in/ref.v $(RTL_FILES) \
+		> $(EQUIVALENCE_PLACED_DIR)/ref.log 2>&1 \
+		|| { cat $(EQUIVALENCE_PLACED_DIR)/ref.log; exit 1; }
 	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|; s|@WALL@|$(EQCHECK_WALL_S)|; s|@THREADS@|$(CI_THREADS)|' \
-		tools/eqcheck_tile.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
-	cd "$$(realpath $(EQCHECK_PLACED_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
+		tools/eqcheck_tile.yaml > $(EQUIVALENCE_PLACED_DIR)/job.yaml
+	cd "$$(realpath $(EQUIVALENCE_PLACED_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 		status=$$?; grep -E 'Verdict|error' run.log; exit $$status
 
 # deliberately bad inputs: each must fail its check with a fault that the clean tile does not show
