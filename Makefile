@@ -40,7 +40,7 @@ lock: $(addprefix lock-,$(LEVELS))
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-early-rename_tile check-floorplan check-placed eqcheck-placed check-cases: pnr-tile-place
+early-rename_tile check-floorplan check-placed equivalence-placed check-cases: pnr-tile-place
 early-rename: synth-rename
 
 check-floorplan:
@@ -88,7 +88,7 @@ views: pnr-all
 # CI: the function checks beside the tile's flow through placement and the checks on it
 CI_LANES ?= 4
 CI_STEPS = model function-rename_tile function-rename synth pnr-tile-place check-placed check-floorplan \
-	eqcheck-placed early-rename_tile early-rename check-cases
+	equivalence-placed early-rename_tile early-rename check-cases
 
 ci:
 	rm -rf $(CI_BUILD)
@@ -100,7 +100,7 @@ ci:
 
 ci-step-pnr-tile-place: ci-step-synth
 ci-step-early-rename: ci-step-synth
-ci-step-check-placed ci-step-check-floorplan ci-step-eqcheck-placed ci-step-early-rename_tile ci-step-check-cases: \
+ci-step-check-placed ci-step-check-floorplan ci-step-equivalence-placed ci-step-early-rename_tile ci-step-check-cases: \
 	ci-step-pnr-tile-place
 
 # steps on the placed tile take it as it is, so that steps side by side never start the flow again

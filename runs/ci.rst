@@ -10,7 +10,7 @@ CI from a clean clone
    pnr-tile-place       pass    161 s
    check-placed         pass     67 s
    check-floorplan      pass      2 s
-   eqcheck-placed       pass     13 s
+   equivalence-placed   pass     13 s
    early-rename         pass    274 s
    function-rename_tile pass    391 s
    check-cases          pass    123 s
@@ -20,3 +20,5 @@ CI from a clean clone
 The run before it failed at ``pnr-tile-place`` on a clean build: the flow's makefile, run in parallel, stopped on an output that a floorplan stage writes beside its database (``No rule to make target 2_1_floorplan.sdc``). Each step now runs serially inside its lane, and the lanes run side by side. The function step of the top, whose mutation runs take most of it, sets the critical path.
 
 The apt branch of ``.ci/run`` was not exercised, since every package it checks for was installed.
+
+The step ``equivalence-placed`` carried another name when this run was made; only the name changed.
