@@ -101,3 +101,8 @@ max = 4
 [[goal]]
 figure = "throughput_gops"
 value = "bench_ops_per_cycle / period_ns"
+
+# outline at RTL freeze: four 63.72 um tiles and three 8.10 um channels wide, two tiles and a 51.30 um spine high
+[[goal]]
+figure = "die_area_um2"
+max = 49900.7

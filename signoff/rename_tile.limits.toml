@@ -24,3 +24,8 @@ ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
+
+# outline at RTL freeze: 63.72 um square, from 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 4060.3
