@@ -3,6 +3,8 @@
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_THREADS ?= 8
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+# the calling makefile, which also holds the synthesis rules
+PNR_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 PNR_BUILD ?= $(PNR_ROOT)/build/pnr
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -119,12 +121,12 @@ pnr-flat:
 	$(call pnr_flat,fast)
 
 pnr-all:
-	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-tile
-	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-top
+	$(MAKE) -f $(PNR_MAKEFILE) pnr-tile
+	$(MAKE) -f $(PNR_MAKEFILE) pnr-top
 
 pnr-place:
-	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-tile-abstract
-	$(MAKE) -f $(PNR_ROOT)/tools/pnr.mk pnr-top-repair
+	$(MAKE) -f $(PNR_MAKEFILE) pnr-tile-abstract
+	$(MAKE) -f $(PNR_MAKEFILE) pnr-top-repair
 
 # pictures of the routed levels, drawn by OpenROAD and reduced to a small palette
 PNR_IMAGES ?= $(PNR_ROOT)/doc/images
