@@ -11,6 +11,10 @@ include tools/checks.mk
 include checks/checks.mk
 
 LEVELS = rename_tile rename
+
+# the layout reads the netlists by absolute path; they are made by the synthesis rules
+$(PNR_TILE_NETLIST): build/rename_tile/synth/rename_tile.v ;
+$(PNR_TOP_NETLIST): build/rename/synth/rename.v ;
 SIGNOFF_OUT = build/signoff
 TILE_PLACED = $(call pnr_results,rename_tile)/3_place
 
