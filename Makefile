@@ -18,7 +18,7 @@ $(PNR_TOP_NETLIST): build/rename/synth/rename.v ;
 SIGNOFF_OUT = build/signoff
 TILE_PLACED = $(call pnr_results,rename_tile)/3_place
 
-.PHONY: ci model lock function early check-floorplan signoff views \
+.PHONY: ci model lock function early check-floorplan signoff views tile-ir-sources tile-ir-columns \
 	$(foreach level,$(LEVELS),lock-$(level) function-$(level) early-$(level))
 
 model:
@@ -65,6 +65,19 @@ signoff: pnr-all
 	$(MAKE) --no-print-directory checks; echo "checks $$?" >> $(SIGNOFF_EXITS)
 	cat $(SIGNOFF_EXITS)
 	! grep -v ' 0$$' $(SIGNOFF_EXITS) > /dev/null
+
+# the tile's drop-analysis sources for each tile column, and the drop at each
+TILE_COLUMNS = 0 1 2 3
+
+tile-ir-sources: pnr-floorplan
+	$(PYTHON) flow/tile_ir_sources.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --out signoff
+
+tile-ir-columns:
+	for column in $(TILE_COLUMNS); do \
+		signoff run signoff/rename_tile.toml -D column=$$column --only ir -j $(SIGNOFF_JOBS) \
+			--out $(SIGNOFF_OUT)/rename_tile.ir_column_$$column > $(SIGNOFF_OUT)/rename_tile.ir_column_$$column.log 2>&1; \
+		echo "column $$column"; grep -E 'ir_drop|SIGNOFF' $(SIGNOFF_OUT)/rename_tile.ir_column_$$column.log; \
+	done
 
 # hand-off views
 VIEWS = build/views
