@@ -29,7 +29,7 @@ PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FIL
 
 .PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
 	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-route \
-	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate
+	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
 
@@ -154,3 +154,13 @@ pnr-check:
 	$(PYTHON) $(PNR_ROOT)/flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json \
 		--tile-def $(call pnr_results,rename_tile)/3_6_place_repair_timing.def \
 		--top-def $(call pnr_results,rename)/3_6_place_repair_timing.def
+
+# placed cells by class in the routed levels
+pnr_count = COUNT_DB=$(2)/6_final.odb COUNT_OUT=$(PNR_BUILD)/$(1)_cells.csv \
+	$(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/count_cells.tcl > $(PNR_BUILD)/$(1)_cells.log 2>&1 \
+	|| { cat $(PNR_BUILD)/$(1)_cells.log; exit 1; }
+
+pnr-count:
+	$(call pnr_count,rename_tile,$(PNR_TILE_RESULTS))
+	$(call pnr_count,rename,$(PNR_TOP_ECO))
+	cat $(PNR_BUILD)/rename_tile_cells.csv $(PNR_BUILD)/rename_cells.csv
