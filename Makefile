@@ -79,6 +79,26 @@ tile-ir-columns:
 		echo "column $$column"; grep -E 'ir_drop|SIGNOFF' $(SIGNOFF_OUT)/rename_tile.ir_column_$$column.log; \
 	done
 
+# static drop maps of both levels for the documents, from whole sign-off runs; the tile's run takes the worst column
+IR_TILE_RUN ?= $(SIGNOFF_OUT)/rename_tile
+IR_TOP_RUN ?= $(SIGNOFF_OUT)/rename
+IR_IMAGES = doc/images
+IR_FAULT = build/ir_maps_fault
+ir_map = $(PYTHON) flow/ir_map.py $(1)/ir/$(2).voltage.csv --def $(1)/layout/final.def
+
+.PHONY: ir-maps ir-maps-fault
+
+ir-maps:
+	$(call ir_map,$(IR_TILE_RUN),VDD) --bin 1 --out $(IR_IMAGES)/ir_rename_tile_VDD.png
+	$(call ir_map,$(IR_TILE_RUN),VSS) --bin 1 --out $(IR_IMAGES)/ir_rename_tile_VSS.png
+	$(call ir_map,$(IR_TOP_RUN),VDD) --bin 2 --block-def $(IR_TILE_RUN)/layout/final.def --out $(IR_IMAGES)/ir_rename_VDD.png
+	$(call ir_map,$(IR_TOP_RUN),VSS) --bin 2 --block-def $(IR_TILE_RUN)/layout/final.def --out $(IR_IMAGES)/ir_rename_VSS.png
+
+# a drop table without its voltage column, and one with no rows
+ir-maps-fault:
+	@$(call checks_fault,$(PYTHON) flow/ir_map.py tests/cases/ir_no_voltage.csv --level rename_tile --out $(IR_FAULT)/no_voltage.png,ir map: .*no column Voltage)
+	@$(call checks_fault,$(PYTHON) flow/ir_map.py tests/cases/ir_no_rows.csv --level rename_tile --out $(IR_FAULT)/no_rows.png,ir map: .*no rows)
+
 # hand-off views
 VIEWS = build/views
 
