@@ -5,6 +5,7 @@ import argparse
 import csv
 import math
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -142,7 +143,7 @@ def draw(bins, box, bin_size, worst, worst_at, blocks):
     bar_top = MARGIN + map_height + 10
     text_top = bar_top + BAR_HEIGHT + 4
     width = MAP_WIDTH + 2 * MARGIN
-    height = text_top + 2 * LINE_HEIGHT + MARGIN
+    height = text_top + 3 * LINE_HEIGHT + MARGIN
     pixels = bytearray([WHITE]) * (width * height)
 
     def put(x, y, colour):
@@ -266,16 +267,19 @@ def main():
     # text is set by ImageMagick and the result is remapped to the fixed palette, which keeps it at 16 colours
     scale_line = text_top
     caption_line = text_top + LINE_HEIGHT
-    caption = (f"{level} {rail}: worst {worst * 1000:.2f} mV ({percent:.3f} %) "
-               f"at {worst_instance} ({worst_x:g}, {worst_y:g})")
+    instance_line = caption_line + LINE_HEIGHT
+    # the name without its DEF escapes
+    instance = re.sub(r"\\(.)", r"\1", worst_instance)
     texts = {
         "low": "0 mV",
-        "middle": f"worst drop in {args.bin:g} um bins",
+        "middle": f"worst in {args.bin:g} um bins, grey without cells",
         "high": f"{worst * 1000:.2f} mV",
-        "caption": caption,
+        "caption": f"{level} {rail}: worst {worst * 1000:.2f} mV ({percent:.3f} %) at ({worst_x:g}, {worst_y:g}) um",
+        "instance": f"instance {instance}",
     }
-    # ImageMagick reads a percent sign in text as an escape
-    texts = {key: text.replace("%", "%%") for key, text in texts.items()}
+
+    # ImageMagick reads percent signs and backslashes in text as escapes
+    texts = {key: text.replace("\\", "\\\\").replace("%", "%%") for key, text in texts.items()}
     with tempfile.TemporaryDirectory() as scratch:
         picture = os.path.join(scratch, "map.ppm")
         palette = os.path.join(scratch, "palette.ppm")
@@ -287,6 +291,7 @@ def main():
             "-gravity", "North", "-annotate", f"+0+{scale_line}", texts["middle"],
             "-gravity", "NorthEast", "-annotate", f"+{MARGIN}+{scale_line}", texts["high"],
             "-gravity", "NorthWest", "-annotate", f"+{MARGIN}+{caption_line}", texts["caption"],
+            "-annotate", f"+{MARGIN}+{instance_line}", texts["instance"],
             "+dither", "-remap", palette, "-strip", "-define", "png:exclude-chunks=date,time",
             f"PNG8:{args.out}",
         ]
