@@ -111,7 +111,6 @@ define view_level
 	cp $(call view_results,$(1))/6_final.v $(VIEWS)/$(1).v
 	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
 	cp $(call view_results,$(1))/6_final.sdc $(VIEWS)/$(1).sdc
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS)/
 endef
 
 views: pnr-all
@@ -120,7 +119,59 @@ views: pnr-all
 	mkdir -p $(VIEWS)
 	$(call view_level,rename_tile)
 	$(call view_level,rename)
+	$(MAKE) --no-print-directory views-sdc
 	ls -l $(VIEWS)
+
+# mode constraints with the port budgets' reference pins written out, so that they load without the sign-off helper
+STA ?= sta
+VIEWS_TILE_RESULTS ?= $(call pnr_results,rename_tile)
+VIEWS_TOP_RESULTS ?= $(PNR_TOP_ECO)
+VIEWS_SDC_BUILD ?= build/views_sdc
+VIEWS_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_MODES = func shift
+
+# the kit's releases that the layout reads, SS for slow and FF for fast
+views_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib))
+views_layout_results = $(if $(filter rename,$(1)),$(VIEWS_TOP_RESULTS),$(VIEWS_TILE_RESULTS))
+views_libs = $(call views_kit_libs,$(2)) $(if $(filter rename,$(1)),$(VIEWS_TILE_RESULTS)/rename_tile_$(3).lib)
+views_layout = VIEW_DESIGN=$(1) VIEW_NETLIST=$(call views_layout_results,$(1))/6_final.v \
+	VIEW_SPEF=$(call views_layout_results,$(1))/6_final.spef \
+	VIEW_SLOW_LIBS="$(call views_libs,$(1),SS,slow)" VIEW_FAST_LIBS="$(call views_libs,$(1),FF,fast)"
+views_check = $(call views_layout,$(1)) VIEW_SDC=$(2) VIEW_SDC_ORIGINAL=$(3) VIEW_CHECK_DIR=$(4) \
+	$(STA) -no_splash -exit checks/views_sdc.tcl
+
+VIEWS_SDC = $(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(level)_$(mode).sdc))
+VIEWS_SDC_CHECKS = $(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODES),check-views-sdc-$(level)-$(mode)))
+
+.PHONY: views-sdc views-sdc-always check-views-sdc check-views-sdc-fault $(VIEWS_SDC_CHECKS)
+
+views-sdc: $(VIEWS_SDC)
+
+views-sdc-always:
+
+# written afresh every time, since the layout's databases have no rules here
+define views_sdc_level_mode
+$(VIEWS)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc views-sdc-always
+	mkdir -p $(VIEWS_SDC_BUILD) $$(@D)
+	$(call views_layout,$(1)) VIEW_SDC_IN=$$< VIEW_SDC_OUT=$$@ $(STA) -no_splash -exit flow/standalone_sdc.tcl \
+		> $(VIEWS_SDC_BUILD)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_SDC_BUILD)/$(1)_$(2).log; exit 1; }
+	grep -E '^(\S+ (slow|fast): |\S+: reference pin|wrote )' $(VIEWS_SDC_BUILD)/$(1)_$(2).log
+
+check-views-sdc-$(1)-$(2):
+	$(call views_check,$(1),$(VIEWS)/$(1)_$(2).sdc,constraints/$(1)_$(2).sdc,$(VIEWS_SDC_BUILD)/check/$(1)_$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_level_mode,$(level),$(mode)))))
+
+check-views-sdc:
+	@$(call checks_each,$(VIEWS_SDC_CHECKS))
+
+# a standalone copy of the tile's functional constraints with one port pattern that matches nothing
+VIEWS_SDC_FAULT = tests/cases/standalone_unmatched_port.sdc
+
+check-views-sdc-fault:
+	@$(call checks_fault,$(call views_check,rename_tile,$(VIEWS_SDC_FAULT),constraints/rename_tile_func.sdc,$(VIEWS_SDC_BUILD)/check/fault),standalone SDC: warning)
 
 # CI: the function checks beside the tile's flow through placement and the checks on it
 CI_LANES ?= 4
