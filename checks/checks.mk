@@ -15,7 +15,8 @@ CHECKS_CASES = tests/cases/targets
 CHECKS_TARGETS = check-vt check-utilization check-channels check-layers check-clock-tree check-ir
 CHECKS_ALL = check-scan check-reset-x check-flat-timing $(CHECKS_TARGETS)
 CHECKS_FAULTS = check-scan-fault check-reset-x-fault check-flat-timing-fault \
-	check-vt-fault check-utilization-fault check-channels-fault check-layers-fault check-clock-tree-fault check-ir-fault
+	check-vt-fault check-utilization-fault check-channels-fault check-layers-fault check-clock-tree-fault check-ir-fault \
+	check-views-sdc-fault ir-maps-fault
 
 .PHONY: checks check-faults $(CHECKS_TARGETS) $(patsubst %,%-fault,$(CHECKS_TARGETS))
 
