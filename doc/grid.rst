@@ -103,9 +103,9 @@ Column Lanes Tile x (die) VDD phase VSS phase Crossings a strap
 3      3, 7  215.46       2.696     3.336     12
 ====== ===== ============ ========= ========= ==================
 
-In column 1 the first VDD strap overlaps only 0.27 of the M6 pins, which begin at x = 0.54.
+In column 1 the first VDD strap overlaps only 0.27 of the M6 pins, which begin at x = 0.54, and still gets its vias.
 
-The tile's own drop analysis takes its sources at the crossings of column 2. The VDD sources lie at x = 4.316 + 5.4 i and y = 1.053 + 5.4 j, the VSS sources at x = 4.956 + 5.4 i and y = 1.437 + 5.4 j, for i = 0 to 10 and j = 0 to 11, which is 132 points a net in the tile's frame. Column 2 is the worst of the four. It has the fewest crossings, and its first crossing lies farthest from the westmost M5 straps, 3.5 for VDD and 3.9 for VSS. The drop along M6 from the crossings to the M5 straps is therefore counted in the tile's share of the budget. The other three columns were not analysed at sign-off (the run record Tile sign-off pass).
+The tile's own drop analysis takes its sources at the crossings of one column, generated from the floorplan for each of the four (``make tile-ir-sources``). A point lies at the centre of each overlap of an M7 strap with an M6 strap, partial overlaps at the tile's edge included, and the generated points equal the M6 to M7 vias of the routed top over all eight tiles. Column 2 gives the largest VDD drop and is the default of the tile's sign-off. Its VDD sources lie at x = 4.316 + 5.4 i and y = 1.053 + 5.4 j, its VSS sources at x = 4.956 + 5.4 i and y = 1.437 + 5.4 j, for i = 0 to 10 and j = 0 to 11, which is 132 points a net in the tile's frame. Every column was analysed (the run record Tile drop at each tile column): the worst drop is 0.312% on VDD in column 2 and 0.264% on VSS in column 3.
 
 Routing tracks
 --------------

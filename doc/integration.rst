@@ -1,57 +1,107 @@
 Integration notes
 =================
 
-The rename unit is delivered as one hard block, ``rename``, with its eight lane tiles (``rename_tile``) placed inside it. Chip integration sees only the top's pins, its power bumps and its hand-off views. Port behaviour is given in the interface specification.
+The rename unit is delivered as one hard block, ``rename``, with its eight lane tiles (``rename_tile``) placed inside it. Chip integration sees only the top's pins, its power bumps and its hand-off views. Port behaviour is given in the interface specification. The figures below are those of release 1.0, from the clean sign-off run (runs/clean_signoff.rst) and the tile's drop at each column (runs/tile_ir_columns.rst).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 279.18 um by 178.74 um with the lane tiles in two rows of four and the top logic in a horizontal spine between them. Pins are grouped by interface on the edge that faces their neighbour.
+The block is a rectangle of 279.18 um by 178.74 um (49,900.6 um²) with the lane tiles in two rows of four and the top logic in a horizontal spine between them. Pins are grouped by interface on the edge that faces their neighbour. Signal pins are on M4 and M6 on the east and west edges and on M7 on the north and south edges, and no signal uses M8 or M9.
 
-========== ======================= ==========================================================
-Edge       Interface               Ports
-========== ======================= ==========================================================
-north      decode                  ``dec_*``
-south      dispatch                ``dsp_*``, including the ``dsp_credit`` input
-east       wakeup, retire, flush   ``wk_*``, ``rt_*``, ``fl_valid``, within the spine's height
-west       APB and scan            ``apb_*``, ``scan_*``
-southwest  clock and reset         ``clk``, ``rst_n``
-========== ======================= ==========================================================
+========== ======================= ================================================ ===== ===========================
+Edge       Interface               Ports                                            Pins  Where
+========== ======================= ================================================ ===== ===========================
+north      decode                  ``dec_*``                                        458   over the north tile row
+south      dispatch                ``dsp_*``, including the ``dsp_credit`` input    794   over the south tile row
+east       wakeup                  ``wk_*``                                         152   within the spine's height
+east       retire and flush        ``rt_*``, ``fl_valid``                           329   within the spine's height
+west       APB                     ``apb_*``                                        87    within the spine's height
+west       scan                    ``scan_en``, ``scan_in``, ``scan_out``           55    within the spine's height
+southwest  clock and reset         ``clk``, ``rst_n``                               2     south edge, column 0
+========== ======================= ================================================ ===== ===========================
+
+Each lane's decode and dispatch pins lie over the tile column of that lane, lanes *c* and *c* + 4 together.
 
 Timing budgets
 --------------
 
-Budgets count from the mean clock arrival at the block's port registers. Every input is registered in the spine and every output comes from a register, through a port buffer.
+Budgets count from the mean clock arrival at the block's registers, in both modes. Every input is registered in the spine and every output comes from a register, through a port buffer. The driver assumed at every input is ``BUFx4f_ASAP7_75t_R`` and the load at every output 4 fF. Minimum input and output delays are 0.
 
-========================================== =========== ======================
-Interface                                  Input delay Output delay
-========================================== =========== ======================
-decode (``dec_*``)                         445 ps      555 ps (``dec_ready``)
-dispatch (``dsp_*``)                       555 ps      555 ps
-wakeup (``wk_*``)                          610 ps
-retire and flush (``rt_*``, ``fl_valid``)  500 ps
-APB (``apb_*``)                            4 ns        4 ns
-scan (``scan_*``, shift mode)              4 ns        4 ns
-========================================== =========== ======================
+========================================= =========== ============ ===============
+Interface                                 Input delay Output delay Clock
+========================================= =========== ============ ===============
+decode (``dec_*``)                        445 ps      555 ps       ``clk``
+dispatch (``dsp_*``)                      555 ps      555 ps       ``clk``
+wakeup (``wk_*``)                         610 ps                   ``clk``
+retire and flush (``rt_*``, ``fl_valid``) 500 ps                   ``clk``
+APB (``apb_*``)                           4 ns        4 ns         ``apb_pclk``
+scan chains 0 to 25, functional mode      445 ps      555 ps       ``clk``
+scan chain 26, functional mode            4 ns        4 ns         ``apb_pclk``
+every port, shift mode                    4 ns        4 ns         both at 100 MHz
+========================================= =========== ============ ===============
 
-The driver assumed at every input is ``BUFx4f_ASAP7_75t_R`` and the load at every output 4 fF. Minimum input delays are 0. The core clock enters at the southwest corner from the core's clock spine, with an insertion delay of at most 600 ps to any register of the block, so that decode and dispatch can balance against it.
+``rst_n`` is bounded to one core period of wire and gating delay, since it is released through a synchronizer. The period is 1,111 ps with 30 ps of setup and 10 ps of hold uncertainty and a 5% derate on cells and wires, at the slow (SS, maximum RC) and fast (FF, minimum RC) corners.
 
-Resets and clocks
------------------
+Clock
+-----
 
-``rst_n`` and ``apb_presetn`` may be asserted at any time and are released synchronously inside. Both clocks must run during a reset, and each reset must stay low for at least four ``apb_pclk`` periods. After ``rst_n`` rises, the back end must present no wakeup, retire, flush or credit until ``dec_ready`` has risen. An APB reset alone does not stop renaming.
+The core clock ``clk`` enters at the southwest corner and reaches the registers of the top and of all eight tiles through one tree. The tiles' clock pins are balanced by the latency of the tile's timing view. ``apb_pclk`` enters on the west edge and clocks the APB slave and the readout's synchronizers only. The two clocks are asynchronous, and every crossing between them is a two-flop synchronizer or is qualified by one (the plan, section Clocks, resets and modes).
+
+======================================= ================= =================
+Figure, flat timing with derates        Slow corner       Fast corner
+======================================= ================= =================
+insertion delay, ``clk`` to registers   297.6 to 328.2 ps 187.0 to 208.8 ps
+skew, spread of the late arrivals       30.6 ps           21.9 ps
+======================================= ================= =================
+
+The target is an insertion delay of at most 600 ps and a skew of at most 100 ps. A chip clock tree that balances decode and dispatch against this block should aim at the block's mean arrival, which the standalone constraints carry as the reference pin of each port budget.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` may be asserted at any time and are released synchronously inside. Both clocks must run during a reset, and each reset must stay low for at least four ``apb_pclk`` periods. After ``rst_n`` rises, the back end must present no wakeup, retire, flush or credit until ``dec_ready`` has risen, which is within 8 cycles. An APB reset alone does not stop renaming. A map readout started less than 40 ns after ``rst_n`` rises ends with ``apb_pslverr``.
+
+Operating envelope
+------------------
+
+The unit sustains a group of eight ops a cycle (7.2 G ops/s) while every group presented on ``dsp_*`` in cycle *p* retires by cycle *p* + 14, dispatch returns each credit within three cycles, and at most three ops of a group write the flags. The envelope holds for ``NUM_INT_PREGS`` of 192, the value built, and would shrink to a 10-cycle retire at 160. Outside the envelope ``dec_ready`` falls and the rate drops, without error. The interface specification, section Dispatch credits, gives the exact rule.
 
 Power
 -----
 
-VDD and VSS enter from the package bump array at a 50 um pitch, in a checkerboard, on M9. M8 and M9 carry power only, and signals route on M1 to M7 at the top and M1 to M6 inside the tiles. The static drop limit is 3% per rail at 1.25 times the peak-workload power, shared as 0.6% inside a tile and 1.8% in the top.
+VDD and VSS enter from a 6 x 4 bump array at a 50 um pitch, in a checkerboard, on M9. M9 fingers under the bump columns and M8 fingers under the bump rows feed M7 straps at a 5.4 um pitch over the whole die. The M7 straps connect down to the spine's M6, M5 and rails, and to each tile's M6 power pins at every crossing. The power grid definition gives every layer's width, pitch and offset, the via stacks and the bump places.
+
+=========================================== ================== ==================
+Figure (workload in its steady window, TT)  VDD                VSS
+=========================================== ================== ==================
+static drop, top, tiles' currents included  1.123% (7.86 mV)   0.961% (6.73 mV)
+static drop inside a tile, worst column     0.312% (2.18 mV)   0.264% (1.85 mV)
+both levels at 1.25 times workload power    1.793%             1.531%
+=========================================== ================== ==================
+
+The limit is 3% per rail at 1.25 times the peak-workload power, shared as 0.6% inside a tile and 1.8% in the top. The workload's power is 55.3 mW for the block, of which 34.5 mW are the eight tiles (4.32 mW each).
 
 Test
 ----
 
-``scan_en`` high selects shift mode at 100 MHz on both clocks. The block has 27 chains: ``scan_in[2t]`` and ``scan_in[2t+1]`` run through tile *t*, chains 16 to 25 through the top's core-clock registers, and chain 26 through the ``apb_pclk`` registers. Every chain is shorter than 700 flops. ASAP7's scan flop has an inverted output only, so a chain inverts data at each flop; the expected pattern at ``scan_out`` follows from the chain's length. Clock gates open while ``scan_en`` is high.
+``scan_en`` high selects shift mode at 100 MHz on both clocks. The block has 27 chains: ``scan_in[2t]`` and ``scan_in[2t+1]`` run through tile *t*, chains 16 to 25 through the top's core-clock registers, and chain 26 through the ``apb_pclk`` registers. Every chain is shorter than 700 flops. ASAP7's scan flop has an inverted output only, so a chain inverts data at each flop, and the expected pattern at ``scan_out`` follows from the chain's length. Clock gates open while ``scan_en`` is high.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty (slow and fast corners), netlist, SPEF and SDC of each level into ``build/views/``. The tile's Liberty views were written one corner a session, from constraints without a driving cell, so that the fast view keeps the fast clock-to-output.
+``make views`` writes the views of both levels from the signed-off databases into ``build/views/``.
+
+============================== =========================================================================
+File                           Contents
+============================== =========================================================================
+``rename.gds``                 the top, the tiles' layout included
+``rename.lef``                 the top's abstract: outline, pins, M8 and M9 power, obstructions
+``rename_slow.lib``            timing view at SS, written in a session with only that corner loaded
+``rename_fast.lib``            timing view at FF, likewise
+``rename.v``, ``rename.spef``  the top's netlist and parasitics, tiles as instances
+``rename_func.sdc``            functional mode, standalone
+``rename_shift.sdc``           shift mode, standalone
+``rename_tile.*``              the same views of the tile
+============================== =========================================================================
+
+The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have those values written out as a reference pin for each clock and mode, propagate the clocks themselves, and need nothing but OpenSTA. They load with no warning and time the same worst paths as the project's constraints at both corners (runs/views_sdc.rst). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.

@@ -16,3 +16,6 @@ placement_tile,2026-12-20,344d6be,rename_tile,placement,53.6,0,4.5,41,,2224,afte
 placement_top,2026-12-20,344d6be,rename,placement,76.5,0,2.0,5,,,after repair; worst loop path +79.0 ps; before repair -116.6 ps on the wakeup bus to the far tile
 signoff_top_rebuild,2026-12-20,0d03f84+,rename,sign-off,44.7,0,9.1,7,0,38416,SIGNOFF FAIL on crossings alone (10 unlisted clk to apb_pclk crossings and the err_clear synchronizer entry); rtl equiv structure coverage mutants and levels pass; top laid out again from the 09:14 netlist; ECO kept every leaf buffer SLVT and renamed no net; flat skew 77.0 ps slow and 48.4 fast; IR 1.12% VDD and 0.96% VSS
 signoff_top_pass,2026-12-20,95b6110,rename,sign-off,44.7,0,9.1,,0,38416,SIGNOFF PASS with --record after the crossing names were corrected; IR 1.12% VDD 0.96% VSS; power 55.32 mW
+clean_signoff_tile,2026-12-20,7b21b56,rename_tile,sign-off,40.9,0,11.4,,0,2252,make signoff from a fresh clone at 8 threads: SIGNOFF PASS with the outline goal; IR 0.312% VDD 0.258% VSS; every figure as the earlier pass
+clean_signoff_top,2026-12-20,7b21b56,rename,sign-off,44.7,0,9.1,,0,5893,same run: SIGNOFF PASS with the outline goal; floorplan check and make checks pass; IR 1.123% VDD 0.961% VSS; summed 1.793%; 89.8 minutes in all; cell area without the tiles
+tile_ir_columns,2026-12-20,c7e8333,rename_tile,sign-off (--only ir),,,,,,,worst drop by tile column: VDD 0.305 0.285 0.312 0.312% and VSS 0.260 0.231 0.258 0.264% for columns 0 to 3; column 2 stays the default
