@@ -130,3 +130,39 @@ each column, north edge  M7    964 or 965 237 to 258    706 to 728 114   15.7 to
 The margin is thinnest in the spine. There the buses take 709 of the 714 tracks their half allows, five to spare, because the spine's height was derived from this count. A wider bus, a denser M6 strap or a lost M4 track puts bus wires into the half kept for local wiring. The global route of the top already showed six tracks of overflow on M6 near the spine's east end, which the detailed router cleared (the run record Top routing with the spine-edge keep-out, section Results). The floorplan script's per-micron figures give six tracks to spare, since they count 4.75 M6 pairs over the spine's height where five are drawn.
 
 On M7 the count leaves a wide margin, 198 wires on 701 free tracks at the worst column. The risk there is pin access at the south edge, where the dispatch pins stand 3.5 tracks apart on average (the run record Top routing at the dispatch pins).
+
+Static drop
+-----------
+
+The drop was analysed at the peak workload, the testbench's sustained run in its steady window, at the typical corner, with the sources named above (the top's bumps, and each tile column's crossings). The maps show the worst drop in each bin of 1 um in the tile and 2 um in the top, grey where no cell lies. In the top's analysis each tile draws its own workload current (4.32 mW) at its instance. The figures and maps come from the clean sign-off run of commit 7b21b56 (the run records Clean sign-off of both levels and Tile drop at each tile column) and are drawn by ``make ir-maps``.
+
+====================== ================= ================= =================================================
+Level and rail         At workload power At 1.25 x power   Worst place
+====================== ================= ================= =================================================
+tile VDD, column 2     0.312% (2.18 mV)  0.390%            port buffer ``input26`` at (19.60, 62.91)
+tile VSS, column 3     0.264% (1.85 mV)  0.330%            port buffer ``input49`` at (19.47, 62.64)
+top VDD                1.123% (7.86 mV)  1.403%            ingress register of lane 2 at (159.98, 114.21)
+top VSS                0.961% (6.73 mV)  1.201%            clock buffer ``clkbuf_2_0__f_clk`` at (139.05, 89.64)
+both levels, VDD       1.435%            1.793%            limit 3%
+both levels, VSS       1.225%            1.531%            limit 3%
+====================== ================= ================= =================================================
+
+The drop of a static analysis with ideal sources is linear in the current, so the figures at 1.25 times the power are those at the workload's power scaled by 1.25. The sum adds the worst drop of each level, although the two worst places do not lie over each other.
+
+.. image:: images/ir_rename_tile_VDD.png
+   :width: 300
+   :alt: static drop of the tile's VDD at column 2
+
+.. image:: images/ir_rename_tile_VSS.png
+   :width: 300
+   :alt: static drop of the tile's VSS at column 2
+
+.. image:: images/ir_rename_VDD.png
+   :width: 400
+   :alt: static drop of the top's VDD with the tiles' currents
+
+.. image:: images/ir_rename_VSS.png
+   :width: 400
+   :alt: static drop of the top's VSS with the tiles' currents
+
+The tile's maps are drawn at column 2, whose VSS drop is 0.04 mV below that of column 3. In the top's maps the tiles appear grey with one bin at their centre, since the top's analysis takes each tile as one load. The top's VDD drop peaks at the spine's north edge at x = 160 um, midway between the VDD bumps at x = 114.59 and 214.59 um of that row, under a VSS bump.
