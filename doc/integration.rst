@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The rename unit is delivered as one hard block, ``rename``, with its eight lane tiles (``rename_tile``) placed inside it. Chip integration sees only the top's pins, its power bumps and its hand-off views. Port behaviour is given in the interface specification. The figures below are those of release 1.0, from the clean sign-off run (runs/clean_signoff.rst) and the tile's drop at each column (runs/tile_ir_columns.rst).
+The rename unit is delivered as one hard block, ``rename``, with its eight lane tiles (``rename_tile``) placed inside it. Chip integration sees only the top's pins, its power bumps and its hand-off views. Port behaviour is given in the interface specification. The figures below are those of release 1.0, from the clean sign-off run (run record Clean sign-off of both levels) and the tile's drop at each column (run record Tile drop at each tile column).
 
 Outline and pins
 ----------------
@@ -104,4 +104,4 @@ File                           Contents
 ``rename_tile.*``              the same views of the tile
 ============================== =========================================================================
 
-The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have those values written out as a reference pin for each clock and mode, propagate the clocks themselves, and need nothing but OpenSTA. They load with no warning and time the same worst paths as the project's constraints at both corners (runs/views_sdc.rst). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.
+The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have those values written out as a reference pin for each clock and mode, propagate the clocks themselves, and need nothing but OpenSTA. They load with no warning and time the same worst paths as the project's constraints at both corners (run record Standalone mode constraints for the hand-off views). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.

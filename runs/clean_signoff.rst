@@ -20,7 +20,7 @@ Both levels now also meet the outline goals of the locked limits: 4,060.2 um² f
 Against the earlier passing runs
 --------------------------------
 
-The earlier figures are those of runs/signoff_tile_pass.rst (commit 01b0a78) and runs/signoff_top_pass.rst (commit 95b6110), each on a database built by separate make targets. The tile's database of those runs predated the two scan-stitch fixes, the chain inverters joined to the rails and the tie net renamed away from a port's name. The clean run built the tile with them.
+The earlier figures are those of the run record Tile sign-off pass (commit 01b0a78) and the run record Top sign-off pass (commit 95b6110), each on a database built by separate make targets. The tile's database of those runs predated the two scan-stitch fixes, the chain inverters joined to the rails and the tie net renamed away from a port's name. The clean run built the tile with them.
 
 ========================== ====================== ======================
 Figure                     earlier passing runs   clean run
@@ -60,4 +60,4 @@ The top's worst hold path is a scan link between two ingress registers, timed in
 Not covered
 -----------
 
-The DRC deck ran on 36 of the tile's 49 windows and on 101 of the top's 504, as the sign-off command samples a die of this size. Other draws are recorded in runs/drc_windows.rst. The apt branch of CI was not exercised by this run.
+The DRC deck ran on 36 of the tile's 49 windows and on 101 of the top's 504, as the sign-off command samples a die of this size. Other draws are in the run record DRC windows beyond the sample. The apt branch of CI was not exercised by this run.

@@ -1,7 +1,7 @@
 Final timing and drop reports
 =============================
 
-These lines are taken from the reports of the clean ``make signoff`` of commit 7b21b56 (runs/clean_signoff.rst): the sign-off runs of ``rename_tile`` and ``rename`` and the project's flat timing of both levels. Slacks are in ns as the sign-off command prints them. The slow corner is SS with maximum RC and the fast corner FF with minimum RC, each timed in a session of its own, with a 5% derate, 30 ps of setup and 10 ps of hold uncertainty.
+These lines are taken from the reports of the clean ``make signoff`` of commit 7b21b56 (run record Clean sign-off of both levels): the sign-off runs of ``rename_tile`` and ``rename`` and the project's flat timing of both levels. Slacks are in ns as the sign-off command prints them. The slow corner is SS with maximum RC and the fast corner FF with minimum RC, each timed in a session of its own, with a 5% derate, 30 ps of setup and 10 ps of hold uncertainty.
 
 Worst paths, tile
 -----------------
@@ -114,4 +114,4 @@ At the workload's power in its steady window (tile 4.32 mW, top 55.32 mW with th
    top  drop/VSS  0.96086 % (at most 1.8), 6.73 mV at clkbuf_2_0__f_clk (139.05, 89.64)
    PASS IR drop: 1.793% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
 
-The maps of each rail are in doc/images (``ir_rename_tile_VDD.png`` and the like, drawn by ``make ir-maps``) and the drop of every tile column in runs/tile_ir_columns.rst.
+The maps of each rail are in doc/images (``ir_rename_tile_VDD.png`` and the like, drawn by ``make ir-maps``) and the drop of every tile column in the run record Tile drop at each tile column.
