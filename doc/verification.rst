@@ -58,3 +58,5 @@ Own checks
 ----------
 
 Besides the sign-off command, ``make checks`` runs the project's own short checks: a scan shift simulation through all 27 chains, a four-state simulation in which no control or dispatch output is unknown after reset, flat timing across both levels, and the targets that the command does not measure. Each is shown failing once on a bad input in ``tests/cases`` (``make check-faults``).
+
+Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.
