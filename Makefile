@@ -110,7 +110,6 @@ define view_level
 	cp $(call view_results,$(1))/$(1).lef $(call view_results,$(1))/$(1)_slow.lib $(call view_results,$(1))/$(1)_fast.lib $(VIEWS)/
 	cp $(call view_results,$(1))/6_final.v $(VIEWS)/$(1).v
 	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
-	cp $(call view_results,$(1))/6_final.sdc $(VIEWS)/$(1).sdc
 endef
 
 views: pnr-all
