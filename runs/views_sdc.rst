@@ -128,3 +128,17 @@ the figures in the pin table come from the helper's own latencies in OpenSTA. ``
 since it rebuilds the layout first. The fault case names a register of this tile layout, so on a later layout it
 also fails on that pin. The kit's RVT SIMPLE library at FF is a link to a newer release whose arcs differ from the
 SS library, and OpenSTA warns about them (Warning 1111) while linking, before any constraint is read.
+
+Views of the release
+--------------------
+
+``make views`` was then run in the clean build's own checkout (commit a9cd0f2, databases of commit 7b21b56) and wrote every view of both levels in 17 minutes, the top's timing views included. ``make check-views-sdc`` on the four standalone files it wrote took 13 minutes and passed:
+
+::
+
+   PASS standalone SDC: 4 worst paths alike, no warning
+   PASS standalone SDC: 4 worst paths alike, no warning
+   PASS standalone SDC: 14 worst paths alike, no warning
+   PASS standalone SDC: 14 worst paths alike, no warning
+
+The flow's own written constraints (``6_final.sdc``), which that run still copied as ``LEVEL.sdc``, are no longer handed over since commit 0f5cfd5.
