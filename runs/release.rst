@@ -1,0 +1,13 @@
+Release runs
+============
+
+``signoff run --release`` was run once on each level, on the databases of the clean ``make signoff`` of commit 7b21b56 (run record Clean sign-off of both levels). The tile's run used the configuration of commit 7b47a70 and the top's that of commit 9d394f9. Both differ from the clean run's only in how the tile's drop sources are given, one file for each tile column with column 2 as the default, and column 2's points are the same. The tile's run took 34 minutes at four jobs and the top's 55 minutes at eight, beside other runs.
+
+::
+
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars raised nothing. Every check of either run has the same items, results and notes as the clean run's, and the report of each says ``"release": true``. The outline goals passed in both (``die_area_um2 | 4060.2 (at most 4060.3)`` and ``49901 (at most 49901)``), and the top's ``levels`` check read the tile's whole run of the clean build.
+
+Not covered by the release bars on this kit: the DRC deck ran on the same sample of windows as in the clean run (36 of the tile's 49, 101 of the top's 504). Further draws are in the run record DRC windows beyond the sample.
