@@ -22,3 +22,22 @@ The run before it failed at ``pnr-tile-place`` on a clean build: the flow's make
 The apt branch of ``.ci/run`` was not exercised, since every package it checks for was installed.
 
 The step ``equivalence-placed`` carried another name when this run was made; only the name changed.
+
+A later run
+-----------
+
+``.ci/run`` was run again on a fresh clone of commit 65e86d1, after the closure and hand-off changes, with an empty HOME and four lanes. It passed in 10 minutes 37 seconds, while the top's DRC draws ran beside it.
+
+::
+
+   model                pass      0 s
+   synth                pass     22 s
+   pnr-tile-place       pass     82 s
+   check-placed         pass     38 s
+   check-floorplan      pass      1 s
+   equivalence-placed   pass      9 s
+   early-rename         pass    150 s
+   function-rename_tile pass    222 s
+   check-cases          pass     81 s
+   early-rename_tile    pass    241 s
+   function-rename      pass    637 s
