@@ -26,7 +26,7 @@ The step ``equivalence-placed`` carried another name when this run was made; onl
 A later run
 -----------
 
-``.ci/run`` was run again on a fresh clone of commit 65e86d1, after the closure and hand-off changes, with an empty HOME and four lanes. It passed in 10 minutes 37 seconds, while the top's DRC draws ran beside it.
+``.ci/run`` was run again on a fresh clone of commit 65e86d1, after the closure and hand-off changes, with an empty HOME and four lanes. It passed in 10 minutes 37 seconds, while a DRC draw of the tile and, for its last minutes, the release commit's sign-off ran beside it.
 
 ::
 
