@@ -11,6 +11,7 @@ rename_tile seed 1  ``--only drc`` 36      17,096 in 11 rules                   
 rename_tile seed 2  ``--only drc`` 36      17,829 in 12 rules                       PASS, 0 violations
 rename      default clean, release 101     105,239 in 16 rules                      PASS, 0 violations
 rename      seed 1  ``--only drc`` 101     100,322 in 16 rules                      PASS, 0 violations
+rename      seed 2  ``--only drc`` 101     100,532 in 17 rules                      PASS, 0 violations
 =========== ======= ============== ======= ======================================== ==================
 
-The marker counts differ from draw to draw, so each draw took other windows. The command does not report which windows it drew, and the union of the draws was not computed. If the draws were independent, three draws of 36 of 49 leave about 2% of the tile's windows unchecked, and two draws of 101 of 504 leave about 64% of the top's. A run of the top's seed 2 was started and stopped unfinished, to free the machine for the release commit's sign-off. Windows outside every draw were not checked.
+The marker counts differ from draw to draw, so each draw took other windows. The command does not report which windows it drew, and the union of the draws was not computed. If the draws were independent, three draws of 36 of 49 leave about 2% of the tile's windows unchecked, and three draws of 101 of 504 about 51% of the top's. The top's seed 2 ran at four jobs beside the release commit's sign-off and took 64 minutes. Windows outside every draw were not checked.
