@@ -11,3 +11,19 @@ Release runs
 The release bars raised nothing. Every check of either run has the same items, results and notes as the clean run's, and the report of each says ``"release": true``. The outline goals passed in both (``die_area_um2 | 4060.2 (at most 4060.3)`` and ``49901 (at most 49901)``), and the top's ``levels`` check read the tile's whole run of the clean build.
 
 Not covered by the release bars on this kit: the DRC deck ran on the same sample of windows as in the clean run (36 of the tile's 49, 101 of the top's 504). Further draws are in the run record DRC windows beyond the sample.
+
+The release commit's own sign-off
+---------------------------------
+
+``make signoff THREADS=8`` was then run on a fresh clone of commit e27aaa3, the commit that declares release 1.0, with an empty build folder. It took 87.9 minutes (5,275 s) and every step passed:
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 0
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both sign-off reports equals the clean run's of commit 7b21b56, and the project's checks printed the same lines. The commits after e27aaa3 up to the tag ``v1.0`` change only run records and the README.
