@@ -21,3 +21,4 @@ clean_signoff_top,2026-12-20,7b21b56,rename,sign-off,44.7,0,9.1,,0,5893,same run
 tile_ir_columns,2026-12-20,c7e8333,rename_tile,sign-off (--only ir),,,,,,,worst drop by tile column: VDD 0.305 0.285 0.312 0.312% and VSS 0.260 0.231 0.258 0.264% for columns 0 to 3; column 2 stays the default
 release_signoff,2026-12-20,e27aaa3,both,sign-off,44.7,0,9.1,,0,,make signoff of the release commit from a fresh clone: both levels SIGNOFF PASS and make checks pass in 87.9 minutes; every figure as the clean run of 7b21b56
 release_runs,2026-12-20,9d394f9,both,sign-off (--release),44.7,0,9.1,,0,,signoff run --release on the clean run's databases: both levels SIGNOFF PASS with nothing raised
+release_signoff_records,2026-12-20,c8d8d39,both,sign-off,44.7,0,9.1,,0,,third make signoff of the release from a fresh clone: both levels SIGNOFF PASS with the lock check not applicable (no lock beside the clone); floorplan check and make checks pass in 71 minutes; every figure as the README
