@@ -168,3 +168,38 @@ Review of the changed plan
      - ``test=reset``
 
 The same review listed fifteen places where the interface could be read two ways (the first cycle ``dec_ready`` may rise after a copy, the flags writer limit, the retire and credit bounds of the envelope, credit saturation, back-to-back flushes, the end of a core reset at the ports, reads near a core reset, ``HOLD`` timing, the free count's timing, APB completion around its reset). Each is now settled in the interface specification.
+
+Review of release 1.1
+---------------------
+
+The release 1.1 section of the plan (free-list readout by functional ECO) was reviewed once, from the requirements, the whole plan and the released RTL, testbench and run records, by working cases through it. Each finding was checked against the released files and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - serious
+     - ``test=apb`` of release 1.0 reads ``0x2200`` as an unnamed address and expects ``apb_pslverr``. The patched RTL returns the integer free count there, so ``bench`` fails on the RTL and ``gatesim`` on both netlists.
+     - The testbench patch lists ``0x220c`` and ``0x2400`` in place of ``0x2200``, both still unnamed, and the interface's register table gains FREE.
+     - ``test=apb`` and ``test=free`` on the patched RTL and on the ECO's netlists, in the ``bench`` and ``gatesim`` checks of ``rename_free_readout``: to be run
+   * - E2
+     - serious
+     - Taking the whole select cone of ``map_data`` from the reference netlist drops the repair of the far-tile readout path (``u_readout.ro_index`` through a far tile's ``ro_data`` to ``u_readout.map_data``), which was -195 ps at placement and cannot be repaired the same way with every start cell fixed.
+     - The eight tile terms keep their 1.0 cells. The count enters on the branch that tables 8 and 9 share, chosen by ``tile[0]``.
+     - The ECO's run record, with SS slack before and after the ECO of the far-tile and retirement-map readout paths, the count paths and ``dec_ready``, and the ``slack`` check of ``rename_free_readout``: to be run
+   * - E3
+     - minor
+     - Removing every cell of a changed cone also removes the CTRL address compare, which still enables ``hold`` and ``err_clear`` and feeds ``prdata_q``, and leaves them undriven.
+     - Only cells whose every load lies inside a changed cone are removed. The cones are found by comparing the 1.0 netlist with the reference netlist by register and port names.
+     - The ``structure`` and ``equiv`` checks of ``rename_free_readout`` and a CTRL write of HOLD in ``test=free``: to be run
+   * - E4
+     - minor
+     - Every empty site of the start database holds fill, so no new cell can be placed with the start cells fixed, and repair after routing leaves its new buffers unrouted.
+     - Fill is removed where the new cells go, and the changed paths are repaired on estimated parasitics before the incremental route. Refill, extraction and timing follow.
+     - The ``routing``, ``placement`` and ``frozen`` checks of ``rename_free_readout``, with ``cells_moved`` at most 0: to be run
