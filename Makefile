@@ -6,6 +6,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/ci.mk
 include tools/checks.mk
 include checks/checks.mk
@@ -200,3 +201,28 @@ ci-step-%:
 	printf '%-20s %-5s %5d s\n' $* $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/steps.txt; \
 	if [ $$status != 0 ]; then tail -n 30 $(CI_BUILD)/$*.log; fi; \
 	exit $$status
+
+# release 1.1: the ECO's patches applied to a copy of the released RTL, testbench and model, and the cones that
+# the ECO copies from the reference netlist
+ECO_PATCHES = $(sort $(wildcard eco/free_readout/*.patch))
+
+.PHONY: eco-src eco-cones
+
+eco-src: $(ECO_SRC)/applied.txt
+
+# the copy is patched beside the last one and then synced by content, so that a file the patches leave as it
+# was keeps its date and what is built from it stays
+$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
+	cp -r rtl tb model $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD)/src.new < $$patch || exit 1; echo $$patch >> $(ECO_BUILD)/src.new/applied.txt; done
+	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_BUILD)/src.new
+
+$(ECO_RTL_FILES): $(ECO_SRC)/applied.txt ;
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): eco/free_readout/cones.py $(ECO_SYNTH) $(ECO_CHANGED)
+	$(PYTHON) eco/free_readout/cones.py --reference $(ECO_SYNTH) --changed $(ECO_CHANGED) --out $@
