@@ -9,8 +9,19 @@ CHECKS_TECH_LEF = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECKS_CELL_LEFS = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECKS_TILE_LEF = build/pnr/rename_tile/results/asap7/rename_tile/base/rename_tile.lef
 CHECKS_TILE_FINAL = build/pnr/rename_tile/results/asap7/rename_tile/base/6_final.def
-CHECKS_TOP_FINAL = build/pnr/rename/results/asap7/rename/eco/6_final.def
 CHECKS_CASES = tests/cases/targets
+
+# the top under check: its layout variant, sign-off folder, RTL and synthesized netlist
+# without sign-off's extraction, flat timing falls back to the flow's extraction of its own variant, and the
+# released top's base and eco variants end in the same final views
+CHECKS_TOP_VARIANT ?= eco
+CHECKS_FLAT_TOP_VARIANT ?= base
+CHECKS_SIGNOFF ?= build/signoff
+CHECKS_TOP_SIGNOFF ?= rename
+CHECKS_RTL_PACKAGE ?= $(RTL_PACKAGE)
+CHECKS_RTL_FILES ?= $(RTL_FILES)
+CHECKS_TOP_SYNTH ?= build/rename/synth/rename.v
+CHECKS_TOP_FINAL = build/pnr/rename/results/asap7/rename/$(CHECKS_TOP_VARIANT)/6_final.def
 
 CHECKS_TARGETS = check-vt check-utilization check-channels check-layers check-clock-tree check-ir
 CHECKS_ALL = check-scan check-reset-x check-flat-timing $(CHECKS_TARGETS)
@@ -75,7 +86,7 @@ check-clock-tree-fault:
 	@$(call checks_fault,$(PYTHON) checks/targets.py clock --clock $(CHECKS_CASES)/late_clock.json,clock tree)
 
 # static drop of tile and top summed, from the sign-off runs of both levels
-CHECKS_IR_REPORTS ?= build/signoff/rename_tile/report.json build/signoff/rename/report.json
+CHECKS_IR_REPORTS ?= $(CHECKS_SIGNOFF)/rename_tile/report.json $(CHECKS_SIGNOFF)/$(CHECKS_TOP_SIGNOFF)/report.json
 
 check-ir:
 	$(PYTHON) checks/targets.py ir --reports $(CHECKS_IR_REPORTS)

@@ -27,9 +27,12 @@ def newer(path, than):
 
 def level_inputs(args, level):
     """Netlist, parasitics by corner, and where they come from: sign-off's extraction, the flow's, or an estimate."""
-    results = os.path.join(args.pnr, level, "results", "asap7", level, "base")
+    folder, variant = (args.top_signoff, args.top_variant) if level == "rename" else (level, "base")
+    results = os.path.join(args.pnr, level, "results", "asap7", level, variant)
+    if not os.path.isdir(results):
+        return None, None, f"{level}: no layout variant {variant} in {os.path.dirname(results)}"
     final_odb = os.path.join(results, "6_final.odb")
-    signoff = os.path.join(args.signoff, level)
+    signoff = os.path.join(args.signoff, folder)
     netlist = os.path.join(signoff, "layout", "final.v")
     spefs = {}
     for corner, names in CORNERS.items():
@@ -107,6 +110,8 @@ def main():
     parser.add_argument("--rc", required=True)
     parser.add_argument("--pnr", default="build/pnr")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--top-signoff", default="rename", help="the top's sign-off folder under --signoff")
+    parser.add_argument("--top-variant", default="base", help="the top's layout variant")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.sdc = {"func": args.func_sdc, "shift": args.shift_sdc}
