@@ -7,8 +7,8 @@ CHECKS_KIT_MODELS ?= $(CHECKS_PLATFORM)/verilog/stdcell
 RTL_PACKAGE ?= rtl/rename_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
-# the top's last database is the ECO variant
-checks_results = build/pnr/$(1)/results/asap7/$(1)/$(if $(filter rename,$(1)),eco,base)
+# the top's database is its variant under check
+checks_results = build/pnr/$(1)/results/asap7/$(1)/$(if $(filter rename,$(1)),$(CHECKS_TOP_VARIANT),base)
 checks_latest = $(firstword $(wildcard $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_6_place_repair_timing 3_place,$(call checks_results,$(1))/$(stage).odb)))
 checks_view = $(CHECKS_VIEWS)/$(1)
 
@@ -62,7 +62,7 @@ check-scan-fault:
 
 # four-state run from reset of the RTL, the synthesized netlists and the latest layout netlists
 CHECKS_RESET = $(CHECKS_BUILD)/reset_x
-CHECKS_SYNTH_NETLISTS = build/rename/synth/rename.v build/rename_tile/synth/rename_tile.v
+CHECKS_SYNTH_NETLISTS = $(CHECKS_TOP_SYNTH) build/rename_tile/synth/rename_tile.v
 CHECKS_LAYOUT_NETLISTS = $(call checks_view,rename)/layout.v $(call checks_view,rename_tile)/layout.v
 checks_reset_sim = mkdir -p $(1) && cd $(1) && $(CHECKS_SIM) --top reset_x_tb -v $(abspath $(2)) \
 	$(abspath $(3) checks/reset_x_tb.sv) > sim.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|unknown)' sim.log || tail sim.log; exit $$status
@@ -73,13 +73,13 @@ check-reset-x:
 	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_RESET)/cells.v \
 		$(CHECKS_SYNTH_NETLISTS) $(wildcard $(CHECKS_LAYOUT_NETLISTS))
 	@status=0; \
-	echo "RTL: $(RTL_FILES)"; \
-	($(call checks_reset_sim,$(CHECKS_RESET)/rtl,$(CHECKS_RESET)/cells.v,$(RTL_FILES))) || status=1; \
+	echo "RTL: $(CHECKS_RTL_FILES)"; \
+	($(call checks_reset_sim,$(CHECKS_RESET)/rtl,$(CHECKS_RESET)/cells.v,$(CHECKS_RTL_FILES))) || status=1; \
 	echo "synthesized: $(CHECKS_SYNTH_NETLISTS)"; \
-	($(call checks_reset_sim,$(CHECKS_RESET)/synthesized,$(CHECKS_RESET)/cells.v,$(RTL_PACKAGE) $(CHECKS_SYNTH_NETLISTS))) || status=1; \
+	($(call checks_reset_sim,$(CHECKS_RESET)/synthesized,$(CHECKS_RESET)/cells.v,$(CHECKS_RTL_PACKAGE) $(CHECKS_SYNTH_NETLISTS))) || status=1; \
 	if [ -f $(call checks_view,rename)/source.txt ] && [ -f $(call checks_view,rename_tile)/source.txt ]; then \
 		echo "layout: $$(cat $(call checks_view,rename)/source.txt $(call checks_view,rename_tile)/source.txt)"; \
-		($(call checks_reset_sim,$(CHECKS_RESET)/layout,$(CHECKS_RESET)/cells.v,$(RTL_PACKAGE) $(CHECKS_LAYOUT_NETLISTS))) || status=1; \
+		($(call checks_reset_sim,$(CHECKS_RESET)/layout,$(CHECKS_RESET)/cells.v,$(CHECKS_RTL_PACKAGE) $(CHECKS_LAYOUT_NETLISTS))) || status=1; \
 	else echo "layout: not simulated, no views (make check-views)"; fi; \
 	exit $$status
 
@@ -97,7 +97,8 @@ CHECKS_FLAT_ARGS = --tool "$(CHECKS_LAYOUT)" --timing-script checks/flat_timing.
 
 check-flat-timing:
 	$(PYTHON) checks/flat_timing.py $(CHECKS_FLAT_ARGS) --out $(CHECKS_BUILD)/flat \
-		--func-sdc constraints/rename_func.sdc --shift-sdc constraints/rename_shift.sdc
+		--func-sdc constraints/rename_func.sdc --shift-sdc constraints/rename_shift.sdc \
+		--signoff $(CHECKS_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --top-variant $(CHECKS_FLAT_TOP_VARIANT)
 
 # functional constraints with a setup uncertainty of most of the period
 check-flat-timing-fault:
