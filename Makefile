@@ -226,3 +226,15 @@ eco-cones: $(ECO_CONES)
 
 $(ECO_CONES): eco/free_readout/cones.py $(ECO_SYNTH) $(ECO_CHANGED)
 	$(PYTHON) eco/free_readout/cones.py --reference $(ECO_SYNTH) --changed $(ECO_CHANGED) --out $@
+
+# the same checks on the release 1.1 ECO, with the top's variant free_readout, its sign-off folder, the
+# patched RTL and the reference netlist, in a build folder of their own
+CHECKS_FREE_READOUT_BUILD ?= build/checks_free_readout
+CHECKS_FREE_READOUT = CHECKS_BUILD=$(CHECKS_FREE_READOUT_BUILD) CHECKS_TOP_VARIANT=free_readout \
+	CHECKS_FLAT_TOP_VARIANT=free_readout CHECKS_TOP_SIGNOFF=rename_free_readout CHECKS_TOP_SYNTH=$(ECO_SYNTH) \
+	CHECKS_RTL_PACKAGE=$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_PACKAGE)) CHECKS_RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: checks-free-readout
+
+checks-free-readout:
+	@$(MAKE) --no-print-directory $(CHECKS_FREE_READOUT) checks
