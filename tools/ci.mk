@@ -7,7 +7,7 @@ CI_TILE_PLACED = $(call pnr_results,rename_tile)/3_place
 CI_TILE_MODES = flow func shift
 ci_pnr = $(PNR_EXE) -exit -no_init -threads $(CI_THREADS)
 
-.PHONY: check-placed equivalence-placed check-cases views-abstract
+.PHONY: check-placed equivalence-placed check-cases views-abstract views-abstract-free-readout
 
 # constraints, placement, macros and supply pins of the placed tile, once for each mode's constraints
 ci_check_placed = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(1) CHECK_SDC="$(2)" $(ci_pnr) flow/check_placed.tcl > $(3) 2>&1
@@ -73,9 +73,17 @@ check-cases:
 # the top's LEF and Liberty, made as the tile's are, one session a corner
 CI_TOP_RESULTS = $(PNR_TOP_ECO)
 
+define views_abstract
+	cp $(1)/6_final.odb $(1)/6_views.odb
+	cp $(1)/6_final.spef $(1)/6_views.spef
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/6_views.sdc
+	$(PNR_TOP_ORFS) FLOW_VARIANT=$(2) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
+	$(PNR_TOP_ORFS) FLOW_VARIANT=$(2) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+endef
+
 views-abstract:
-	cp $(CI_TOP_RESULTS)/6_final.odb $(CI_TOP_RESULTS)/6_views.odb
-	cp $(CI_TOP_RESULTS)/6_final.spef $(CI_TOP_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(CI_TOP_RESULTS)/6_final.sdc > $(CI_TOP_RESULTS)/6_views.sdc
-	$(PNR_TOP_ORFS) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
-	$(PNR_TOP_ORFS) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+	$(call views_abstract,$(CI_TOP_RESULTS),eco)
+
+# the release 1.1 top, from the ECO's variant
+views-abstract-free-readout:
+	$(call views_abstract,$(PNR_FREE_READOUT),free_readout)
