@@ -51,7 +51,8 @@ early-rename: synth-rename
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def
 
-# whole sign-off from a clean checkout, the tile first since the top's run needs its verdict
+# whole sign-off from a clean checkout, the tile first since the top's run needs its verdict, then the release
+# 1.1 ECO on the released top and its own sign-off
 # the sign-off runs stay off lines that call make, since `make -n` runs those lines
 TOP_PLACED = $(call pnr_results,rename)/3_place
 SIGNOFF_EXITS = $(SIGNOFF_OUT)/exits.txt
@@ -64,6 +65,9 @@ signoff: pnr-all
 	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def \
 		--top-def $(TOP_PLACED).def; echo "floorplan $$?" >> $(SIGNOFF_EXITS)
 	$(MAKE) --no-print-directory checks; echo "checks $$?" >> $(SIGNOFF_EXITS)
+	$(MAKE) --no-print-directory eco; echo "eco $$?" >> $(SIGNOFF_EXITS)
+	signoff run signoff/rename_free_readout.toml -j $(SIGNOFF_JOBS); echo "rename_free_readout $$?" >> $(SIGNOFF_EXITS)
+	$(MAKE) --no-print-directory checks-free-readout; echo "checks-free-readout $$?" >> $(SIGNOFF_EXITS)
 	cat $(SIGNOFF_EXITS)
 	! grep -v ' 0$$' $(SIGNOFF_EXITS) > /dev/null
 
@@ -113,12 +117,24 @@ define view_level
 	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
 endef
 
+# release 1.1 replaces the top alone, so its views carry the ECO's name and the tile's stay those of 1.0
+define view_free_readout
+	cp $(PNR_FREE_READOUT)/6_final.gds $(VIEWS)/rename_free_readout.gds
+	cp $(PNR_FREE_READOUT)/rename.lef $(VIEWS)/rename_free_readout.lef
+	cp $(PNR_FREE_READOUT)/rename_slow.lib $(VIEWS)/rename_free_readout_slow.lib
+	cp $(PNR_FREE_READOUT)/rename_fast.lib $(VIEWS)/rename_free_readout_fast.lib
+	cp $(PNR_FREE_READOUT)/6_final.v $(VIEWS)/rename_free_readout.v
+	cp $(PNR_FREE_READOUT)/6_final.spef $(VIEWS)/rename_free_readout.spef
+endef
+
 views: pnr-all
-	$(MAKE) --no-print-directory views-abstract
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views-abstract views-abstract-free-readout
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(call view_level,rename_tile)
 	$(call view_level,rename)
+	$(call view_free_readout)
 	$(MAKE) --no-print-directory views-sdc
 	ls -l $(VIEWS)
 
@@ -134,16 +150,19 @@ VIEWS_MODES = func shift
 views_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	SEQ_$(vt)_$(1)_nldm_220123.lib))
-views_layout_results = $(if $(filter rename,$(1)),$(VIEWS_TOP_RESULTS),$(VIEWS_TILE_RESULTS))
-views_libs = $(call views_kit_libs,$(2)) $(if $(filter rename,$(1)),$(VIEWS_TILE_RESULTS)/rename_tile_$(3).lib)
-views_layout = VIEW_DESIGN=$(1) VIEW_NETLIST=$(call views_layout_results,$(1))/6_final.v \
+VIEWS_FREE_READOUT_RESULTS ?= $(PNR_FREE_READOUT)
+VIEWS_LEVELS = $(LEVELS) rename_free_readout
+views_layout_results = $(if $(filter rename,$(1)),$(VIEWS_TOP_RESULTS),$(if $(filter rename_free_readout,$(1)),$(VIEWS_FREE_READOUT_RESULTS),$(VIEWS_TILE_RESULTS)))
+views_design = $(if $(filter rename_free_readout,$(1)),rename,$(1))
+views_libs = $(call views_kit_libs,$(2)) $(if $(filter rename%,$(subst rename_tile,,$(1))),$(VIEWS_TILE_RESULTS)/rename_tile_$(3).lib)
+views_layout = VIEW_DESIGN=$(call views_design,$(1)) VIEW_NETLIST=$(call views_layout_results,$(1))/6_final.v \
 	VIEW_SPEF=$(call views_layout_results,$(1))/6_final.spef \
 	VIEW_SLOW_LIBS="$(call views_libs,$(1),SS,slow)" VIEW_FAST_LIBS="$(call views_libs,$(1),FF,fast)"
 views_check = $(call views_layout,$(1)) VIEW_SDC=$(2) VIEW_SDC_ORIGINAL=$(3) VIEW_CHECK_DIR=$(4) \
 	$(STA) -no_splash -exit checks/views_sdc.tcl
 
-VIEWS_SDC = $(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(level)_$(mode).sdc))
-VIEWS_SDC_CHECKS = $(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODES),check-views-sdc-$(level)-$(mode)))
+VIEWS_SDC = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(level)_$(mode).sdc))
+VIEWS_SDC_CHECKS = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),check-views-sdc-$(level)-$(mode)))
 
 .PHONY: views-sdc views-sdc-always check-views-sdc check-views-sdc-fault $(VIEWS_SDC_CHECKS)
 
@@ -153,16 +172,16 @@ views-sdc-always:
 
 # written afresh every time, since the layout's databases have no rules here
 define views_sdc_level_mode
-$(VIEWS)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc views-sdc-always
+$(VIEWS)/$(1)_$(2).sdc: constraints/$(call views_design,$(1))_$(2).sdc views-sdc-always
 	mkdir -p $(VIEWS_SDC_BUILD) $$(@D)
 	$(call views_layout,$(1)) VIEW_SDC_IN=$$< VIEW_SDC_OUT=$$@ $(STA) -no_splash -exit flow/standalone_sdc.tcl \
 		> $(VIEWS_SDC_BUILD)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_SDC_BUILD)/$(1)_$(2).log; exit 1; }
 	grep -E '^(\S+ (slow|fast): |\S+: reference pin|wrote )' $(VIEWS_SDC_BUILD)/$(1)_$(2).log
 
 check-views-sdc-$(1)-$(2):
-	$(call views_check,$(1),$(VIEWS)/$(1)_$(2).sdc,constraints/$(1)_$(2).sdc,$(VIEWS_SDC_BUILD)/check/$(1)_$(2))
+	$(call views_check,$(1),$(VIEWS)/$(1)_$(2).sdc,constraints/$(call views_design,$(1))_$(2).sdc,$(VIEWS_SDC_BUILD)/check/$(1)_$(2))
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_level_mode,$(level),$(mode)))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_level_mode,$(level),$(mode)))))
 
 check-views-sdc:
 	@$(call checks_each,$(VIEWS_SDC_CHECKS))
@@ -175,7 +194,7 @@ check-views-sdc-fault:
 
 # CI: the function checks beside the tile's flow through placement and the checks on it
 CI_LANES ?= 4
-CI_STEPS = model function-rename_tile function-rename synth pnr-tile-place check-placed check-floorplan \
+CI_STEPS = model function-rename_tile function-rename bench-rename_free_readout synth pnr-tile-place check-placed check-floorplan \
 	equivalence-placed early-rename_tile early-rename check-cases
 
 ci:
@@ -206,7 +225,16 @@ ci-step-%:
 # the ECO copies from the reference netlist
 ECO_PATCHES = $(sort $(wildcard eco/free_readout/*.patch))
 
-.PHONY: eco-src eco-cones
+.PHONY: eco eco-src eco-cones bench-rename_free_readout
+
+eco: eco-cones
+	$(MAKE) --no-print-directory pnr-eco
+	$(MAKE) --no-print-directory eco-paths
+
+# the ECO's configuration checks its own sources and runs the patched testbench on the patched RTL
+bench-rename_free_readout: eco-src
+	signoff run signoff/rename_free_readout.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/rename_free_readout.bench
 
 eco-src: $(ECO_SRC)/applied.txt
 
