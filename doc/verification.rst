@@ -40,8 +40,20 @@ Runs
    * - ``test=apb``
      - CTRL, STATUS, errors, pslverr cases and readout of every map entry
      - 5,521
+   * - ``test=free``
+     - release 1.1: FREE after reset, with tags held, and after a flush, a core reset and a drain (the reset counts again), under traffic with flushes (a value that the count held during the access), refused during a core reset and in the guard window after it, served across an APB reset, ``apb_pslverr`` at word 3, table 10, unaligned addresses and on writes, a HOLD write after FREE reads
+     - not yet recorded
 
 The workload prints ``FIGURE ops_per_cycle`` (8.000) and ``FIGURE max_latency_cycles`` (4), which the specification's goals read, and it marks its steady window for the power analysis.
+
+In release 1.1 ``test=apb`` no longer lists ``0x2200`` among the unnamed addresses that must answer with ``apb_pslverr``, since FREE occupies it. ``0x220c`` and ``0x2400``, which stay unnamed, take its place, and the run is otherwise that of release 1.0. Both changes to the testbench are a patch that make applies to a copy, so ``tb/`` stays as released.
+
+Release 1.1
+-----------
+
+The FREE register of release 1.1 is signed off by its own configuration, ``rename_free_readout``, on the patched RTL and testbench. Its ``bench`` check runs every run of the table, the nine of release 1.0 and ``test=free``, on the patched RTL. ``coverage`` and ``mutants`` judge the patched design at the bars of release 1.0. ``gatesim`` runs the testbench on both netlists of the ECO: the reference netlist, which is synthesized from the patched RTL, and the final netlist of the ECO's routed database. The ECO changes the routed 1.0 database directly rather than laying out the reference netlist, so the equivalence check compares the final netlist with the reference netlist. The configurations of release 1.0 and their results are unchanged.
+
+``make bench-rename_free_readout`` runs the configuration's design and bench checks alone, and CI runs it.
 
 Mutants
 -------
@@ -58,5 +70,7 @@ Own checks
 ----------
 
 Besides the sign-off command, ``make checks`` runs the project's own short checks: a scan shift simulation through all 27 chains, a four-state simulation in which no control or dispatch output is unknown after reset, flat timing across both levels, and the targets that the command does not measure. Each is shown failing once on a bad input in ``tests/cases`` (``make check-faults``).
+
+``make checks-free-readout`` runs the same checks on the release 1.1 ECO's database (the top's layout variant ``free_readout``) into ``build/checks_free_readout``, so that ``make checks`` stays on release 1.0. It gives flat timing with the tiles in both modes at both corners, the insertion delay and skew of the unchanged clock tree, the SLVT share, the static drop of tile and top summed at 1.25 times the peak-workload power (from the sign-off runs of ``rename_tile`` and ``rename_free_readout``), scan shift through all 27 chains, and the four-state reset simulation of the patched RTL, the reference netlist and the ECO's layout netlist. ``make signoff`` runs it after the ECO's sign-off.
 
 Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.
