@@ -55,6 +55,8 @@ event inputs            top    wakeup, retire, flush and credit registers at the
 APB slave and readout   top    CTRL and STATUS, map readout crossing as a request and acknowledge pair
 ======================= ====== =====================================================================================
 
+In release 1.1 the APB slave also accepts table 9 of the map window, words 0 to 2, and the readout returns there the free count of the integer, vector or flags list. The count is chosen by ``tile[0]`` on the branch that tables 8 and 9 share, beside the retirement map's entry, and no register is added.
+
 Clocks, resets and modes
 ------------------------
 
@@ -99,6 +101,8 @@ tile reset                  1
 =========================== =====
 
 M4 has 20.83 tracks per um, of which 36% lie under the via stacks at the rails, and M6 has 15.62, of which 7.4% lie under the straps at a 10.8 um pitch. That leaves 27.89 free tracks per um. Where the buses take half of them, the spine is 709 / (0.5 x 27.89) = 50.84 um, rounded to 51.30 um (186 rows). The top's cells alone would need 25.2 um, and the east pins 26.4 um.
+
+Release 1.1 adds the three 8-bit free counts, 24 wires from the free lists' count registers along the spine to the readout. The outline is frozen, so they are routed in the spine as sized here.
 
 Die
 ~~~
