@@ -242,7 +242,9 @@ def ir(args):
     for path in args.reports:
         with open(path) as stream:
             report = json.load(stream)
-        level = report.get("name", path)
+        # an ECO's run has a name of its own, so the level is the run's top design
+        name = report.get("name", path)
+        level = report.get("top", name)
         levels.append(level)
         items = report.get("checks", {}).get("ir", {}).get("items", [])
         power = report.get("figures", {}).get("power_mw")
@@ -255,11 +257,11 @@ def ir(args):
                 found[match.group(1)] = float(value.group(1))
         if not found:
             reason = "; ".join(f"{item['name']}: {item.get('text', '')}" for item in items[:2]) or "no ir check"
-            problems.append(f"{level}: no drop per rail in {path} ({reason})")
+            problems.append(f"{name}: no drop per rail in {path} ({reason})")
             continue
         for net, share in found.items():
             drops.setdefault(net, {})[level] = share
-        details.append(f"{level}: " + ", ".join(f"{net} {share:.3f}%" for net, share in sorted(found.items()))
+        details.append(f"{name}: " + ", ".join(f"{net} {share:.3f}%" for net, share in sorted(found.items()))
                        + f" at the workload's {f'{power:.3g} mW' if power is not None else 'unknown power'} ({path})")
     if sorted(levels) != sorted(LEVELS):
         problems.append(f"reports of {', '.join(levels)}, where {' and '.join(LEVELS)} are needed")
