@@ -423,18 +423,17 @@ proc clear_fill {point half_width half_height} {
   return $cleared
 }
 
-proc place_new {cells} {
-  set block [ord::get_db_block]
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if { [lsearch -exact $cells $inst] < 0 } {
-      lappend statuses $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach {inst status} $statuses {
-    $inst setPlacementStatus $status
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+
+# every start cell is locked from the first placement of the new cells to the last, also against the repair
+set start_statuses {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $new_names [$inst getName]] } {
+    lappend start_statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
 }
 
@@ -456,14 +455,10 @@ utl::info FLW 992 "removed $cleared fill cells for the new cells"
 foreach bit {0 1 2 3 4 5 6 7} {
   utl::info FLW 996 [format "branch of map_data bit %d at %.2f %.2f um" $bit {*}[lmap value $branch_point($bit) { expr { $value / double($units) } }]]
 }
-place_new $new_cells
+detailed_placement
 
 # 6. repair of the changed paths on estimated parasitics; the start cells and their nets are held
 global_connect
-set new_names {}
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
 foreach inst [$block getInsts] {
   if { ![dict exists $new_names [$inst getName]] } {
     $inst setDoNotTouch 1
@@ -506,7 +501,13 @@ foreach inst $repaired {
   incr cleared [clear_fill [center $inst] 1.0 0.6]
 }
 utl::info FLW 994 "removed $cleared fill cells for the repair's cells"
-place_new [concat $new_cells $repaired]
+detailed_placement
+foreach {name status} $start_statuses {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } {
+    $inst setPlacementStatus $status
+  }
+}
 check_placement -verbose
 
 report_checks -path_delay max -through [get_nets eco_free_readout_*] -format end -group_path_count 10 -digits 1
