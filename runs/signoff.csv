@@ -25,6 +25,32 @@ rename,synth_cells,22937
 rename,throughput_gops,7.20072
 rename,timed_endpoints,35134
 rename,wire_length_um,503563
+rename_free_readout,bench_envelope_all_flags_ops_per_cycle,3.2
+rename_free_readout,bench_envelope_all_flags_short_ops_per_cycle,5.633
+rename_free_readout,bench_envelope_flags3_ops_per_cycle,8
+rename_free_readout,bench_envelope_flags4_ops_per_cycle,6
+rename_free_readout,bench_envelope_integer_late_ops_per_cycle,7.267
+rename_free_readout,bench_envelope_integer_ops_per_cycle,8
+rename_free_readout,bench_envelope_vector_ops_per_cycle,8
+rename_free_readout,bench_max_latency_cycles,4
+rename_free_readout,bench_ops_per_cycle,8
+rename_free_readout,bench_steady_end_ns,2365.3
+rename_free_readout,bench_steady_start_ns,143.3
+rename_free_readout,bench_wakeup_tags_per_cycle,11
+rename_free_readout,cell_area_um2,5901.09
+rename_free_readout,core_area_um2,14020.4
+rename_free_readout,die_area_um2,49900.6
+rename_free_readout,excepted_endpoints,116
+rename_free_readout,exceptions,12
+rename_free_readout,hold_slack_ns,0.009127
+rename_free_readout,max_delays_ns,1.111
+rename_free_readout,period_ns,1.111
+rename_free_readout,power_mw,55.3392
+rename_free_readout,setup_slack_ns,0.040824
+rename_free_readout,synth_cells,23058
+rename_free_readout,throughput_gops,7.20072
+rename_free_readout,timed_endpoints,35134
+rename_free_readout,wire_length_um,505786
 rename_tile,bench_envelope_all_flags_ops_per_cycle,3.2
 rename_tile,bench_envelope_all_flags_short_ops_per_cycle,5.633
 rename_tile,bench_envelope_flags3_ops_per_cycle,8
