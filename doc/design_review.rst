@@ -187,19 +187,19 @@ The release 1.1 section of the plan (free-list readout by functional ECO) was re
      - serious
      - ``test=apb`` of release 1.0 reads ``0x2200`` as an unnamed address and expects ``apb_pslverr``. The patched RTL returns the integer free count there, so ``bench`` fails on the RTL and ``gatesim`` on both netlists.
      - The testbench patch lists ``0x220c`` and ``0x2400`` in place of ``0x2200``, both still unnamed, and the interface's register table gains FREE.
-     - ``test=apb`` and ``test=free`` on the patched RTL and on the ECO's netlists, in the ``bench`` and ``gatesim`` checks of ``rename_free_readout``: to be run
+     - ``test=apb`` and ``test=free`` on the patched RTL and on the ECO's netlists, in the ``bench`` and ``gatesim`` checks of ``rename_free_readout``: both pass, every run on the RTL and from four starts on each netlist (run record of the release 1.1 ECO)
    * - E2
      - serious
      - Taking the whole select cone of ``map_data`` from the reference netlist drops the repair of the far-tile readout path (``u_readout.ro_index`` through a far tile's ``ro_data`` to ``u_readout.map_data``), which was -195 ps at placement and cannot be repaired the same way with every start cell fixed.
      - The eight tile terms keep their 1.0 cells. The count enters on the branch that tables 8 and 9 share, chosen by ``tile[0]``.
-     - The ECO's run record, with SS slack before and after the ECO of the far-tile and retirement-map readout paths, the count paths and ``dec_ready``, and the ``slack`` check of ``rename_free_readout``: to be run
+     - The ECO's run record, with SS slack before and after the ECO of the far-tile and retirement-map readout paths, the count paths and ``dec_ready``, and the ``slack`` check of ``rename_free_readout``: the far tile's path moved from +102.7 to +102.5 ps, the retirement map's from +77.8 to +36.7 ps, the count paths have +408.3 ps, and ``slack`` passes at +40.8 ps setup and +9.1 ps hold (run record of the release 1.1 ECO)
    * - E3
      - minor
      - Removing every cell of a changed cone also removes the CTRL address compare, which still enables ``hold`` and ``err_clear`` and feeds ``prdata_q``, and leaves them undriven.
      - Only cells whose every load lies inside a changed cone are removed. The cones are found by comparing the 1.0 netlist with the reference netlist by register and port names.
-     - The ``structure`` and ``equiv`` checks of ``rename_free_readout`` and a CTRL write of HOLD in ``test=free``: to be run
+     - The ``structure`` and ``equiv`` checks of ``rename_free_readout`` and a CTRL write of HOLD in ``test=free``: all pass; 36 cells of the 1.0 cones are removed and the CTRL compare stays (run record of the release 1.1 ECO)
    * - E4
      - minor
      - Every empty site of the start database holds fill, so no new cell can be placed with the start cells fixed, and repair after routing leaves its new buffers unrouted.
      - Fill is removed where the new cells go, and the changed paths are repaired on estimated parasitics before the incremental route. Refill, extraction and timing follow.
-     - The ``routing``, ``placement`` and ``frozen`` checks of ``rename_free_readout``, with ``cells_moved`` at most 0: to be run
+     - The ``routing``, ``placement`` and ``frozen`` checks of ``rename_free_readout``, with ``cells_moved`` at most 0: all pass with 147 cells added, 36 removed, none moved and 433 nets rerouted; the first sign-off found one start cell moved by repair, which the ECO now locks (run record of the release 1.1 ECO)
