@@ -42,7 +42,7 @@ Runs
      - 5,521
    * - ``test=free``
      - release 1.1: FREE after reset, with tags held, and after a flush, a core reset and a drain (the reset counts again), under traffic with flushes (a value that the count held during the access), refused during a core reset and in the guard window after it, served across an APB reset, ``apb_pslverr`` at word 3, table 10, unaligned addresses and on writes, a HOLD write after FREE reads
-     - not yet recorded
+     - 13,336
 
 The workload prints ``FIGURE ops_per_cycle`` (8.000) and ``FIGURE max_latency_cycles`` (4), which the specification's goals read, and it marks its steady window for the power analysis.
 
@@ -63,6 +63,8 @@ The sign-off command's mutation check catches every drawn mutant of the tile and
 * bit 7 of a flags tag stuck at 0 in the allocation select, since flags tags stop at 71;
 * the reset of the flags free list's retire-free counter inverted, since under every legal retire the tags pushed equal the retire head's advance, so the counter holds its reset value;
 * the APB map-tile register loaded while a read waits, since the core side reads it only while the request is up, and the request rises at the edge that loads the correct value.
+
+The mutation check of release 1.1 (configuration ``rename_free_readout``, run record of the release 1.1 ECO) drew over the patched RTL and caught 28 of 30, 19 of 20 in control logic. The same three mutants survive, and none in the FREE decode or the count select.
 
 Each was also built into a copy of the RTL, and all nine runs passed on it. That agrees with the reasoning but is not a proof. The retire-free counter is a weakness of the free list's design that these runs show: it carries no information under legal traffic.
 
