@@ -203,3 +203,55 @@ The release 1.1 section of the plan (free-list readout by functional ECO) was re
      - Every empty site of the start database holds fill, so no new cell can be placed with the start cells fixed, and repair after routing leaves its new buffers unrouted.
      - Fill is removed where the new cells go, and the changed paths are repaired on estimated parasitics before the incremental route. Refill, extraction and timing follow.
      - The ``routing``, ``placement`` and ``frozen`` checks of ``rename_free_readout``, with ``cells_moved`` at most 0: all pass with 147 cells added, 36 removed, none moved and 433 nets rerouted; the first sign-off found one start cell moved by repair, which the ECO now locks (run record of the release 1.1 ECO)
+
+Review of the release 1.1 plan as built
+---------------------------------------
+
+The ECO departs from the release 1.1 plan in its cells: each count bit is taken through an inverter rather than a buffer, since the count registers hold their values on QN, ``tile[0]`` and ``ro_index[1:0]`` are taken from their buffer trees near the select, and the select is an AO222 and an AO21 a bit at the retirement map. The plan with these changes was reviewed once more, from the requirements and the changed plan alone, by working cases through it. The reviewer found the function and its timing sound and raised the rows below. Each was checked against what was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - F1
+     - serious
+     - The removal of cells could take a hold buffer or scan mux on a changed register's scan path, since the diff sees a netlist without scan, and equivalence runs with ``scan_en`` at 0.
+     - The ECO takes only the ``D`` pins of the changed registers off their cones, and removes a cell only when its output has lost every load. Cells on ``SI`` and ``SE`` nets keep their loads and stay. None of the changed registers has an asynchronous reset.
+     - ``make checks-free-readout``: scan shift through all 27 chains of the ECO database, 14,536 flops as in 1.0.
+   * - F2
+     - minor
+     - If the 1.0 netlist folded the tile terms into the retirement map's decode, tables 1, 3, 5 and 7 would read the entry ORed with a count under ``tile[0]`` alone.
+     - The final netlist is proved equal to the reference netlist of the patched RTL, in which the tile terms override the shared branch, so any such folding would fail the proof.
+     - ``equiv`` of ``rename_free_readout``: 6,340 registers' next states proved. ``gatesim`` of ``test=apb`` on the final netlist.
+   * - F3
+     - minor
+     - A range check would pass a value mixed from two counts of the access window (143 from 159 and 130).
+     - ``test=free`` already requires the value read to equal a count that the model held in one cycle of the window.
+     - ``bench`` and ``gatesim`` of ``rename_free_readout``.
+   * - F4
+     - minor
+     - A FREE read waiting when a core reset, or an APB reset alone, is asserted is not tested.
+     - ``test=free`` covers a read waiting when ``rst_n`` falls and a read in its access phase across an APB reset.
+     - ``bench`` and ``gatesim`` of ``rename_free_readout``.
+   * - F5
+     - minor
+     - Hold buffers of the 1.0 cones go with them, and repair with a hold margin of 0 on estimates leaves no check of the new paths' hold after extraction.
+     - The sign-off times hold at FF on the extracted database. The new APB paths keep 15 ps or more and the count paths 56 ps or more.
+     - ``slack`` of ``rename_free_readout`` (+9.1 ps, a 1.0 scan link) and the hold columns of the ECO's run record.
+   * - F6
+     - minor
+     - Equivalence with the reference netlist cannot see a fault in the patch itself or a change of 1.0 behaviour written into it.
+     - The diff step lists the registers whose next state the patch changes, and only the 23 of the FREE decode and the readout differ. ``test=apb`` and ``test=free`` run on the patched RTL and both netlists.
+     - ECO run record (diff), ``bench`` and ``gatesim`` of ``rename_free_readout``.
+   * - F7
+     - note
+     - The FREE row does not say what bits 31 to 8 hold.
+     - The MAP and FREE rows of the interface now say that the other bits read 0.
+     - ``test=free`` checks bits 31 to 8.
+
+The reviewer's open questions were answered from the build: the flags count register is 9 bits wide like the others, every count bit is on a QN output (the equivalence proof covers the polarity), each tap net is reached from its register through buffers and inverters only, and ``map_entry`` and ``map_tile`` have no clock gate. The counts' own update paths lost 9.7 ps to the added pins and keep +280.9 ps (run record of the release 1.1 ECO).

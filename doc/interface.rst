@@ -233,8 +233,8 @@ Address              Name   Access Contents
 ==================== ====== ====== ==================================================
 ``0x0000``           CTRL   RW     bit 0 ``HOLD``: ``dec_ready`` is held low. Bit 1 ``ERR_CLEAR``: the error bits are held clear. Other bits read 0.
 ``0x0004``           STATUS RO     bit 0 ``CORE_RESET``: the core is in reset. Bit 4 ``ERR_OPEN``, bit 5 ``ERR_RETIRE``, bit 6 ``ERR_CREDIT``. Other bits read 0.
-``0x1000`` + 512 *t* MAP    RO     word *e* (0 to 64) at offset 4 *e*: entry *e* of the map of lane *t* (0 to 7), or of the retirement map for *t* = 8, in bits 7 to 0
-``0x2200`` + 4 *c*   FREE   RO     release 1.1. Word *c* (0 to 2) of table 9 of the map window: the free count of the integer (0), vector (1) or flags (2) list, in bits 7 to 0
+``0x1000`` + 512 *t* MAP    RO     word *e* (0 to 64) at offset 4 *e*: entry *e* of the map of lane *t* (0 to 7), or of the retirement map for *t* = 8, in bits 7 to 0. Other bits read 0.
+``0x2200`` + 4 *c*   FREE   RO     release 1.1. Word *c* (0 to 2) of table 9 of the map window: the free count of the integer (0), vector (1) or flags (2) list, in bits 7 to 0. Other bits read 0.
 ==================== ====== ====== ==================================================
 
 An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 of a map, words above 2 of table 9 and tables above 9). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access to CTRL or STATUS completes within two ``apb_pclk`` cycles of the later of its access phase and the release of the APB reset, and a map read within 32.

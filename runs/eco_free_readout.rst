@@ -73,6 +73,7 @@ far tile (``u_tile_3``) ``ro_data`` to
 other six tiles to ``map_data``, worst       +230.3    +230.3    +98.5    +98.5
 retirement map to ``map_data``               +77.8     +36.7     +151.9   +168.4
 free counts to ``map_data``                  (none)    +408.3    (none)   +181.4
+free counts to their own update              +290.6    +280.9    +56.5    +56.6
 free counts to ``dec_ready_q``               +565.0    +554.5    +75.1    +80.1
 ``dec_ready_q`` to the port                  +189.7    +189.1    +83.4    +83.4
 whole top                                    +35.1     +35.0     +9.7     +9.7
@@ -80,7 +81,7 @@ whole top                                    +35.1     +35.0     +9.7     +9.7
 
 The retirement map's path lost 41 ps to the AO21 and to the pins added on the ``ro_index`` trees, and is now the
 worst register path of the top. The far tile's path, which was -195 ps at placement and is closed only by
-repair, moved by 0.2 ps. The count paths have over 400 ps to spare. The sign-off's own timing gives setup
+repair, moved by 0.2 ps. The count paths to ``map_data`` have over 400 ps to spare, and the counts' own paths (the update loop and ``dec_ready_q``) lost about 10 ps to the added inverter pins. The sign-off's own timing gives setup
 +40.8 ps (1.0: +44.7 ps) on ``u_readout.ro_index[3]`` to ``map_data[7]`` and hold +9.1 ps (1.0: +9.1 ps) at FF,
 in both modes.
 

@@ -22,3 +22,4 @@ tile_ir_columns,2026-12-20,c7e8333,rename_tile,sign-off (--only ir),,,,,,,worst 
 release_signoff,2026-12-20,e27aaa3,both,sign-off,44.7,0,9.1,,0,,make signoff of the release commit from a fresh clone: both levels SIGNOFF PASS and make checks pass in 87.9 minutes; every figure as the clean run of 7b21b56
 release_runs,2026-12-20,9d394f9,both,sign-off (--release),44.7,0,9.1,,0,,signoff run --release on the clean run's databases: both levels SIGNOFF PASS with nothing raised
 release_signoff_records,2026-12-20,c8d8d39,both,sign-off,44.7,0,9.1,,0,,third make signoff of the release from a fresh clone: both levels SIGNOFF PASS with the lock check not applicable (no lock beside the clone); floorplan check and make checks pass in 71 minutes; every figure as the README
+eco_free_readout,2026-12-20,a9e4f2c,rename_free_readout,sign-off (--record),40.8,0,9.1,,0,5901,release 1.1 ECO on the 1.0 top: SIGNOFF PASS with 147 cells added 36 removed 0 moved 433 nets rerouted; retirement-map readout path +77.8 to +36.7 ps at SS

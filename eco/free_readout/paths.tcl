@@ -31,6 +31,8 @@ foreach tile [get_cells -filter "ref_name == rename_tile" *] {
 }
 puts "retirement map to map_data | [slack_of 1 -through $retire_outputs -to $map_data -scenes slow] | [slack_of 0 -through $retire_outputs -to $map_data -scenes fast] | [start_of -through $retire_outputs -to $map_data -scenes slow]"
 puts "free counts to map_data | [slack_of 1 -from $counts -to $map_data -scenes slow] | [slack_of 0 -from $counts -to $map_data -scenes fast] | [start_of -from $counts -to $map_data -scenes slow]"
+set count_inputs [get_pins -hierarchical {u_int_free_list.free_count*/D u_vec_free_list.free_count*/D u_flags_free_list.free_count*/D}]
+puts "free counts to their own update | [slack_of 1 -from $counts -to $count_inputs -scenes slow] | [slack_of 0 -from $counts -to $count_inputs -scenes fast] | [start_of -from $counts -to $count_inputs -scenes slow]"
 set ready [get_pins -hierarchical u_ingress.dec_ready_q*/D]
 puts "free counts to dec_ready | [slack_of 1 -from $counts -to $ready -scenes slow] | [slack_of 0 -from $counts -to $ready -scenes fast] | [start_of -from $counts -to $ready -scenes slow]"
 puts "dec_ready to its port | [slack_of 1 -to [get_ports dec_ready] -scenes slow] | [slack_of 0 -to [get_ports dec_ready] -scenes fast] | [start_of -to [get_ports dec_ready] -scenes slow]"
