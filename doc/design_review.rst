@@ -241,7 +241,7 @@ The ECO departs from the release 1.1 plan in its cells: each count bit is taken 
    * - F5
      - minor
      - Hold buffers of the 1.0 cones go with them, and repair with a hold margin of 0 on estimates leaves no check of the new paths' hold after extraction.
-     - The sign-off times hold at FF on the extracted database. The new APB paths keep 15 ps or more and the count paths 56 ps or more.
+     - The sign-off times hold at FF on the extracted database. After extraction the copied APB cones keep +10.8 ps at FF (1.0: +15.9 ps) and the count paths +56.6 ps or more.
      - ``slack`` of ``rename_free_readout`` (+9.1 ps, a 1.0 scan link) and the hold columns of the ECO's run record.
    * - F6
      - minor

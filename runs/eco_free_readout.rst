@@ -76,6 +76,7 @@ free counts to ``map_data``                  (none)    +408.3    (none)   +181.4
 free counts to their own update              +290.6    +280.9    +56.5    +56.6
 free counts to ``dec_ready_q``               +565.0    +554.5    +75.1    +80.1
 ``dec_ready_q`` to the port                  +189.7    +189.1    +83.4    +83.4
+the 15 APB registers of the copied cones     +905.9    +894.0    +15.9    +10.8
 whole top                                    +35.1     +35.0     +9.7     +9.7
 ============================================ ========= ========= ======== ========
 
@@ -109,7 +110,8 @@ What failed on the way
   failed the goal ``cells_moved`` at most 0. Every start cell is now locked from the first placement of the new
   cells to the last, through the repair.
 - With a hold margin of 10 ps, hold repair aimed at released scan links that have 9 to 10 ps and added 9
-  buffers. The released paths are signed off, so the margin is now 0, and the new paths keep 15 ps or more.
+  buffers. The released paths are signed off, so the margin is now 0. The copied cones keep +10.8 ps of hold at FF
+  after extraction (1.0: +15.9 ps), above the top's worst of +9.1 ps.
 
 Not checked
 -----------

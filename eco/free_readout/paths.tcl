@@ -36,5 +36,7 @@ puts "free counts to their own update | [slack_of 1 -from $counts -to $count_inp
 set ready [get_pins -hierarchical u_ingress.dec_ready_q*/D]
 puts "free counts to dec_ready | [slack_of 1 -from $counts -to $ready -scenes slow] | [slack_of 0 -from $counts -to $ready -scenes fast] | [start_of -from $counts -to $ready -scenes slow]"
 puts "dec_ready to its port | [slack_of 1 -to [get_ports dec_ready] -scenes slow] | [slack_of 0 -to [get_ports dec_ready] -scenes fast] | [start_of -to [get_ports dec_ready] -scenes slow]"
+set apb_changed [get_pins -hierarchical {u_apb.map_entry*/D u_apb.map_tile*/D u_apb.map_request*/D u_apb.map_wait*/D u_apb.pready_q*/D u_apb.pslverr_q*/D}]
+puts "APB registers of the copied cones | [slack_of 1 -to $apb_changed -scenes slow] | [slack_of 0 -to $apb_changed -scenes fast] | [start_of -to $apb_changed -scenes slow]"
 puts "all map_data | [slack_of 1 -to $map_data -scenes slow] | [slack_of 0 -to $map_data -scenes fast] | [start_of -to $map_data -scenes slow]"
 puts "design | [slack_of 1 -scenes slow] | [slack_of 0 -scenes fast] | [start_of -scenes slow]"
