@@ -41,3 +41,27 @@ A later run
    check-cases          pass     81 s
    early-rename_tile    pass    241 s
    function-rename      pass    637 s
+
+Release 1.1
+-----------
+
+CI gained the step ``bench-rename_free_readout``: the ECO's configuration runs its lock, design and bench checks on
+the patched copy of the RTL and testbench, ten runs with ``test=free``. ``.ci/run`` was run on a fresh clone of
+commit d2b9678 with an empty HOME and four lanes, while the clean ``make signoff`` of the same commit laid out
+the tile beside it. It passed in 9 minutes 50 seconds, and the new step took a minute and a half in a lane of
+its own.
+
+::
+
+   model                pass      1 s
+   synth                pass     24 s
+   bench-rename_free_readout pass     96 s
+   pnr-tile-place       pass     73 s
+   check-placed         pass     36 s
+   check-floorplan      pass      1 s
+   equivalence-placed   pass      9 s
+   function-rename_tile pass    204 s
+   early-rename         pass    116 s
+   check-cases          pass     69 s
+   early-rename_tile    pass    174 s
+   function-rename      pass    590 s
