@@ -6,7 +6,9 @@ release 1.0 top as a functional ECO on its routed database. The release 1.0 RTL,
 are unchanged, so make still rebuilds the 1.0 databases; the change lives in ``eco/free_readout``. Every figure
 below comes from the sign-off run of commit a9e4f2c with ``--record`` (SIGNOFF PASS, 30 checks passed) on the
 databases of the clean build of commit 7b21b56, and from ``make eco-paths`` on the same databases, unless a line
-names another run.
+names another run. The clean ``make signoff`` of release 1.1 (commit d2b9678, release record) rebuilt the same
+databases and gave every sign-off figure again. The path rows of the counts' update loop and of the 15 APB
+registers came from the path report of a later commit on the same databases.
 
 Steps
 -----

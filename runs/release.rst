@@ -47,3 +47,52 @@ placed cells                                    18,296     41,864
 =============================================== ========== ==========
 
 Flat timing gave +42.90 ps setup and +9.14 ps hold, the drop summed over both levels at 1.25 times peak power was 1.793% of VDD, and the power at the peak workload was 55.32 mW.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit d2b9678. ``make signoff THREADS=8`` was run on a fresh clone of it with an empty build
+folder (under /var/cache, with the lock beside the clone). It built both 1.0 levels, signed them off and ran the
+floorplan check and ``make checks``, then made the ECO (``make eco``), signed off ``rename_free_readout`` and ran
+``make checks-free-readout``. It took 118 minutes (19:06 to 21:04), and every step passed:
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 0
+   eco 0
+   rename_free_readout 0
+   checks-free-readout 0
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rename_free_readout: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of the two 1.0 reports equals that of the clean run of commit 7b21b56, and every figure of the
+ECO's report equals that of its recorded run (run record of the release 1.1 ECO); only the simulator's run time
+differs. The ``record`` check of ``rename_free_readout`` compared its figures with ``runs/signoff.csv`` and passed.
+The 1.0 top ran with its shared settings moved to ``signoff/rename_top.toml``, which changed none of its items.
+
+The project's checks on the ECO's database gave:
+
+================================ ==========================================================
+Check                            Result
+================================ ==========================================================
+flat timing, func SS             +40.73 ps setup, +28.19 ps hold
+flat timing, func FF             +248.91 ps setup, +9.14 ps hold
+flat timing, shift SS and FF     +724.21 and +915.36 ps setup, +28.19 and +9.14 ps hold
+clock tree                       insertion 328.2 ps, skew 30.6 ps at SS; 21.9 ps at FF
+SLVT share                       10.4% of the top's 41,975 cells, 7.5% of 188,343 placed
+drop summed at 1.25 x peak       VDD 0.312 + 1.124 = 1.436%, 1.795%; VSS 1.221%, 1.526%
+scan shift                       27 chains, 14,536 flops, shift as traced
+reset X                          0 unknown of 48 samples on the patched RTL, the reference
+                                 netlist and the ECO's layout netlist
+================================ ==========================================================
+
+``signoff run --release`` of ``rename_free_readout`` was run on the ECO's database of commit a9e4f2c in the main
+build, which equals the clean run's, at six jobs beside the clean run: SIGNOFF PASS, 31 passed, nothing raised.
+
+A fresh clone of d2b9678 also passed ``.ci/run`` (run record CI). The commits after d2b9678 change run records,
+documents and the ECO's path report (two more rows, run on the same databases), and nothing that the sign-off
+reads.

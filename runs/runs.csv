@@ -24,3 +24,5 @@ release_runs,2026-12-20,9d394f9,both,sign-off (--release),44.7,0,9.1,,0,,signoff
 release_signoff_records,2026-12-20,c8d8d39,both,sign-off,44.7,0,9.1,,0,,third make signoff of the release from a fresh clone: both levels SIGNOFF PASS with the lock check not applicable (no lock beside the clone); floorplan check and make checks pass in 71 minutes; every figure as the README
 eco_free_readout,2026-12-20,a9e4f2c,rename_free_readout,sign-off (--record),40.8,0,9.1,,0,5901,release 1.1 ECO on the 1.0 top: SIGNOFF PASS with 147 cells added 36 removed 0 moved 433 nets rerouted; retirement-map readout path +77.8 to +36.7 ps at SS
 ci_release_1_1,2026-12-20,d2b9678,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 590 s with the new step bench-rename_free_readout (96 s)
+clean_signoff_1_1,2026-12-20,d2b9678,all,sign-off,40.8,0,9.1,,0,5901,make signoff of release 1.1 from a fresh clone: rename_tile rename and rename_free_readout SIGNOFF PASS; floorplan checks eco and checks-free-readout pass in 118 minutes; 1.0 figures unchanged
+eco_release_bars,2026-12-20,a9e4f2c,rename_free_readout,sign-off (--release),40.8,0,9.1,,0,5901,signoff run --release of the ECO: SIGNOFF PASS with nothing raised
