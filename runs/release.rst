@@ -96,3 +96,10 @@ build, which equals the clean run's, at six jobs beside the clean run: SIGNOFF P
 A fresh clone of d2b9678 also passed ``.ci/run`` (run record CI). The commits after d2b9678 change run records,
 documents and the ECO's path report (two more rows, run on the same databases), and nothing that the sign-off
 reads.
+
+``make views THREADS=8`` was then run in the same clone. It wrote the 24 hand-off files in 25 minutes: the tile's
+and the 1.0 top's eight views each as before, and the 1.1 top's as ``rename_free_readout.gds``, ``.lef``, ``.v``,
+``.spef``, ``_slow.lib``, ``_fast.lib``, ``_func.sdc`` and ``_shift.sdc``. The standalone checks of the 1.1 top's
+two SDC files (``make check-views-sdc-rename_free_readout-func`` and ``-shift``) were run on the ECO's database in
+the main build before the release and passed with no warning and the same 14 worst paths; they were not run
+again on this clone.
