@@ -6,7 +6,6 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include tools/pnr.mk
-include tools/eco.mk
 include tools/ci.mk
 include tools/checks.mk
 include checks/checks.mk
@@ -51,8 +50,7 @@ early-rename: synth-rename
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def
 
-# whole sign-off from a clean checkout, the tile first since the top's run needs its verdict, then the release
-# 1.1 ECO on the released top and its own sign-off
+# whole sign-off from a clean checkout, the tile first since the top's run needs its verdict
 # the sign-off runs stay off lines that call make, since `make -n` runs those lines
 TOP_PLACED = $(call pnr_results,rename)/3_place
 SIGNOFF_EXITS = $(SIGNOFF_OUT)/exits.txt
@@ -65,9 +63,6 @@ signoff: pnr-all
 	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def \
 		--top-def $(TOP_PLACED).def; echo "floorplan $$?" >> $(SIGNOFF_EXITS)
 	$(MAKE) --no-print-directory checks; echo "checks $$?" >> $(SIGNOFF_EXITS)
-	$(MAKE) --no-print-directory eco; echo "eco $$?" >> $(SIGNOFF_EXITS)
-	signoff run signoff/rename_free_readout.toml -j $(SIGNOFF_JOBS); echo "rename_free_readout $$?" >> $(SIGNOFF_EXITS)
-	$(MAKE) --no-print-directory checks-free-readout; echo "checks-free-readout $$?" >> $(SIGNOFF_EXITS)
 	cat $(SIGNOFF_EXITS)
 	! grep -v ' 0$$' $(SIGNOFF_EXITS) > /dev/null
 
@@ -117,24 +112,12 @@ define view_level
 	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
 endef
 
-# release 1.1 replaces the top alone, so its views carry the ECO's name and the tile's stay those of 1.0
-define view_free_readout
-	cp $(PNR_FREE_READOUT)/6_final.gds $(VIEWS)/rename_free_readout.gds
-	cp $(PNR_FREE_READOUT)/rename.lef $(VIEWS)/rename_free_readout.lef
-	cp $(PNR_FREE_READOUT)/rename_slow.lib $(VIEWS)/rename_free_readout_slow.lib
-	cp $(PNR_FREE_READOUT)/rename_fast.lib $(VIEWS)/rename_free_readout_fast.lib
-	cp $(PNR_FREE_READOUT)/6_final.v $(VIEWS)/rename_free_readout.v
-	cp $(PNR_FREE_READOUT)/6_final.spef $(VIEWS)/rename_free_readout.spef
-endef
-
 views: pnr-all
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views-abstract views-abstract-free-readout
+	$(MAKE) --no-print-directory views-abstract
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(call view_level,rename_tile)
 	$(call view_level,rename)
-	$(call view_free_readout)
 	$(MAKE) --no-print-directory views-sdc
 	ls -l $(VIEWS)
 
@@ -150,10 +133,9 @@ VIEWS_MODES = func shift
 views_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	SEQ_$(vt)_$(1)_nldm_220123.lib))
-VIEWS_FREE_READOUT_RESULTS ?= $(PNR_FREE_READOUT)
-VIEWS_LEVELS = $(LEVELS) rename_free_readout
-views_layout_results = $(if $(filter rename,$(1)),$(VIEWS_TOP_RESULTS),$(if $(filter rename_free_readout,$(1)),$(VIEWS_FREE_READOUT_RESULTS),$(VIEWS_TILE_RESULTS)))
-views_design = $(if $(filter rename_free_readout,$(1)),rename,$(1))
+VIEWS_LEVELS = $(LEVELS)
+views_layout_results = $(if $(filter rename,$(1)),$(VIEWS_TOP_RESULTS),$(VIEWS_TILE_RESULTS))
+views_design = $(1)
 views_libs = $(call views_kit_libs,$(2)) $(if $(filter rename%,$(subst rename_tile,,$(1))),$(VIEWS_TILE_RESULTS)/rename_tile_$(3).lib)
 views_layout = VIEW_DESIGN=$(call views_design,$(1)) VIEW_NETLIST=$(call views_layout_results,$(1))/6_final.v \
 	VIEW_SPEF=$(call views_layout_results,$(1))/6_final.spef \
@@ -194,7 +176,7 @@ check-views-sdc-fault:
 
 # CI: the function checks beside the tile's flow through placement and the checks on it
 CI_LANES ?= 4
-CI_STEPS = model function-rename_tile function-rename bench-rename_free_readout synth pnr-tile-place check-placed check-floorplan \
+CI_STEPS = model function-rename_tile function-rename synth pnr-tile-place check-placed check-floorplan \
 	equivalence-placed early-rename_tile early-rename check-cases
 
 ci:
@@ -220,49 +202,3 @@ ci-step-%:
 	printf '%-20s %-5s %5d s\n' $* $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/steps.txt; \
 	if [ $$status != 0 ]; then tail -n 30 $(CI_BUILD)/$*.log; fi; \
 	exit $$status
-
-# release 1.1: the ECO's patches applied to a copy of the released RTL, testbench and model, and the cones that
-# the ECO copies from the reference netlist
-ECO_PATCHES = $(sort $(wildcard eco/free_readout/*.patch))
-
-.PHONY: eco eco-src eco-cones bench-rename_free_readout
-
-eco: eco-cones
-	$(MAKE) --no-print-directory pnr-eco
-	$(MAKE) --no-print-directory eco-paths
-
-# the ECO's configuration checks its own sources and runs the patched testbench on the patched RTL
-bench-rename_free_readout: eco-src
-	signoff run signoff/rename_free_readout.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-		--out $(SIGNOFF_OUT)/rename_free_readout.bench
-
-eco-src: $(ECO_SRC)/applied.txt
-
-# the copy is patched beside the last one and then synced by content, so that a file the patches leave as it
-# was keeps its date and what is built from it stays
-$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
-	rm -rf $(ECO_BUILD)/src.new
-	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
-	cp -r rtl tb model $(ECO_BUILD)/src.new/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD)/src.new < $$patch || exit 1; echo $$patch >> $(ECO_BUILD)/src.new/applied.txt; done
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
-
-$(ECO_RTL_FILES): $(ECO_SRC)/applied.txt ;
-
-eco-cones: $(ECO_CONES)
-
-$(ECO_CONES): eco/free_readout/cones.py $(ECO_SYNTH) $(ECO_CHANGED)
-	$(PYTHON) eco/free_readout/cones.py --reference $(ECO_SYNTH) --changed $(ECO_CHANGED) --out $@
-
-# the same checks on the release 1.1 ECO, with the top's variant free_readout, its sign-off folder, the
-# patched RTL and the reference netlist, in a build folder of their own
-CHECKS_FREE_READOUT_BUILD ?= build/checks_free_readout
-CHECKS_FREE_READOUT = CHECKS_BUILD=$(CHECKS_FREE_READOUT_BUILD) CHECKS_TOP_VARIANT=free_readout \
-	CHECKS_FLAT_TOP_VARIANT=free_readout CHECKS_TOP_SIGNOFF=rename_free_readout CHECKS_TOP_SYNTH=$(ECO_SYNTH) \
-	CHECKS_RTL_PACKAGE=$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_PACKAGE)) CHECKS_RTL_FILES="$(ECO_RTL_FILES)"
-
-.PHONY: checks-free-readout
-
-checks-free-readout:
-	@$(MAKE) --no-print-directory $(CHECKS_FREE_READOUT) checks

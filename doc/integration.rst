@@ -89,7 +89,7 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from the signed-off databases into ``build/views/``, and beside them the views of the release 1.1 top (section Release 1.1).
+``make views`` writes the views of both levels from the signed-off databases into ``build/views/``. Since release 1.2 the top's views carry the 1.1 function (section Releases 1.1 and 1.2).
 
 ============================== =========================================================================
 File                           Contents
@@ -106,27 +106,11 @@ File                           Contents
 
 The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have those values written out as a reference pin for each clock and mode, propagate the clocks themselves, and need nothing but OpenSTA. They load with no warning and time the same worst paths as the project's constraints at both corners (run record Standalone mode constraints for the hand-off views). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
 Release 1.1 adds one software-visible register, FREE, which returns the free counts of the integer, vector and flags lists at ``0x2200`` + 4 *c* (interface specification, section APB registers). A FREE read behaves as a map read, with the same wait states and the same outcomes around each reset (section Resets above). A release 1.0 block answers every FREE read with ``apb_pslverr``, so software can tell the two releases apart with one read.
 
-The register was added by a functional ECO on the routed top of release 1.0. The ECO adds logic cells and no register, and it leaves the ports, the pins and their order, the outline, the clock tree and the scan chains as they were. The tile is not changed. The port budgets, the clock and reset rules, the operating envelope and the test description above hold for both releases.
+Release 1.1 added the register by a functional ECO on the routed top of release 1.0, which left the ports, the pins and their order, the outline, the clock tree and the scan chains as they were. Its views were written as ``rename_free_readout.*`` beside those of 1.0 by the ``make views`` of commit d2b9678, with the module, LEF macro and Liberty cell named ``rename`` in both.
 
-The 1.1 top's timing, power and drop are measured again on the ECO's database and are given in the ECO's run record. The figures in the sections above are those of release 1.0.
-
-``make views`` writes the 1.1 top views into ``build/views/`` beside those of release 1.0.
-
-======================================================== ====================================================================
-File                                                     Contents
-======================================================== ====================================================================
-``rename_free_readout.gds``                              the 1.1 top, the tiles' layout included
-``rename_free_readout.lef``                              the 1.1 top's abstract, with the outline and pins of 1.0
-``rename_free_readout_slow.lib``                         timing view at SS, written in a session with only that corner loaded
-``rename_free_readout_fast.lib``                         timing view at FF, likewise
-``rename_free_readout.v``, ``rename_free_readout.spef``  the 1.1 top's netlist and parasitics, tiles as instances
-``rename_free_readout_func.sdc``                         functional mode, standalone
-``rename_free_readout_shift.sdc``                        shift mode, standalone
-======================================================== ====================================================================
-
-The tile's views (``rename_tile.*``) are those of release 1.0 and serve both tops. Only the file names carry the release. The module, the LEF macro and the Liberty cell are named ``rename`` in both, so a chip takes the top views of one release. The 1.1 standalone constraints are written from the same mode constraints as those of 1.0, with each reference pin taken on the 1.1 database, and ``make check-views-sdc`` checks them as it checks the others.
+Release 1.2 builds the same function from its sources, and ``make views`` writes one top, ``rename.*``, with that function. The tile's views are those of release 1.0. The port budgets, the clock and reset rules, the operating envelope and the test description above hold for all three releases.

@@ -234,7 +234,7 @@ Address              Name   Access Contents
 ``0x0000``           CTRL   RW     bit 0 ``HOLD``: ``dec_ready`` is held low. Bit 1 ``ERR_CLEAR``: the error bits are held clear. Other bits read 0.
 ``0x0004``           STATUS RO     bit 0 ``CORE_RESET``: the core is in reset. Bit 4 ``ERR_OPEN``, bit 5 ``ERR_RETIRE``, bit 6 ``ERR_CREDIT``. Other bits read 0.
 ``0x1000`` + 512 *t* MAP    RO     word *e* (0 to 64) at offset 4 *e*: entry *e* of the map of lane *t* (0 to 7), or of the retirement map for *t* = 8, in bits 7 to 0. Other bits read 0.
-``0x2200`` + 4 *c*   FREE   RO     release 1.1. Word *c* (0 to 2) of table 9 of the map window: the free count of the integer (0), vector (1) or flags (2) list, in bits 7 to 0. Other bits read 0.
+``0x2200`` + 4 *c*   FREE   RO     since release 1.1. Word *c* (0 to 2) of table 9 of the map window: the free count of the integer (0), vector (1) or flags (2) list, in bits 7 to 0. Other bits read 0.
 ==================== ====== ====== ==================================================
 
 An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 of a map, words above 2 of table 9 and tables above 9). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access to CTRL or STATUS completes within two ``apb_pclk`` cycles of the later of its access phase and the release of the APB reset, and a map read within 32.
@@ -243,7 +243,7 @@ The error bits are set in the core clock domain and stay set until ``ERR_CLEAR``
 
 A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while the core is in reset, or within three ``apb_pclk`` cycles after the synchronized core reset ends, completes with ``apb_pslverr``. Seen at the ports, a map read that starts while ``rst_n`` is low or less than 40 ns after it rises completes with ``apb_pslverr``, one that starts 80 ns or more after it rises completes with the entry's value, and one in between may complete either way. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
 
-In release 1.1 a FREE read follows every rule of this section for a map read, with the count in place of the entry. The integer, vector and flags counts are 160, 160 and 71 after a core reset and never exceed those values. A release 1.0 block names no table 9, so it answers every FREE read with ``apb_pslverr``.
+Since release 1.1 a FREE read follows every rule of this section for a map read, with the count in place of the entry. The integer, vector and flags counts are 160, 160 and 71 after a core reset and never exceed those values. A release 1.0 block names no table 9, so it answers every FREE read with ``apb_pslverr``.
 
 ``apb_pready`` is low from the moment ``apb_presetn`` falls, also between clock edges, until the synchronizer has released the reset. An access that is already in its access phase when the reset ends is then served, without a new setup phase, so it is neither lost nor left hanging.
 

@@ -41,19 +41,17 @@ Runs
      - CTRL, STATUS, errors, pslverr cases and readout of every map entry
      - 5,521
    * - ``test=free``
-     - release 1.1: FREE after reset, with tags held, and after a flush, a core reset and a drain (the reset counts again), under traffic with flushes (a value that the count held during the access), refused during a core reset and in the guard window after it, served across an APB reset, ``apb_pslverr`` at word 3, table 10, unaligned addresses and on writes, a HOLD write after FREE reads
+     - since release 1.1: FREE after reset, with tags held, and after a flush, a core reset and a drain (the reset counts again), under traffic with flushes (a value that the count held during the access), refused during a core reset and in the guard window after it, served across an APB reset, ``apb_pslverr`` at word 3, table 10, unaligned addresses and on writes, a HOLD write after FREE reads
      - 13,336
 
 The workload prints ``FIGURE ops_per_cycle`` (8.000) and ``FIGURE max_latency_cycles`` (4), which the specification's goals read, and it marks its steady window for the power analysis.
 
-In release 1.1 ``test=apb`` no longer lists ``0x2200`` among the unnamed addresses that must answer with ``apb_pslverr``, since FREE occupies it. ``0x220c`` and ``0x2400``, which stay unnamed, take its place, and the run is otherwise that of release 1.0. Both changes to the testbench are a patch that make applies to a copy, so ``tb/`` stays as released.
+Since release 1.1 ``test=apb`` no longer lists ``0x2200`` among the unnamed addresses that must answer with ``apb_pslverr``, since FREE occupies it. ``0x220c`` and ``0x2400``, which stay unnamed, take its place, and the run is otherwise that of release 1.0.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-The FREE register of release 1.1 is signed off by its own configuration, ``rename_free_readout``, on the patched RTL and testbench. Its ``bench`` check runs every run of the table, the nine of release 1.0 and ``test=free``, on the patched RTL. ``coverage`` and ``mutants`` judge the patched design at the bars of release 1.0. ``gatesim`` runs the testbench on both netlists of the ECO: the reference netlist, which is synthesized from the patched RTL, and the final netlist of the ECO's routed database. The ECO changes the routed 1.0 database directly rather than laying out the reference netlist, so the equivalence check compares the final netlist with the reference netlist. The configurations of release 1.0 and their results are unchanged.
-
-``make bench-rename_free_readout`` runs the configuration's design and bench checks alone, and CI runs it.
+Release 1.1 added FREE by a functional ECO and signed it off by a configuration of its own (``rename_free_readout``) on a patched copy of the RTL and testbench (run record of the release 1.1 ECO). In release 1.2 the two patches are applied to ``rtl/`` and ``tb/`` file for file, which then equal the locked sources, and the ECO's configuration left the main line. ``test=free`` is now a run of the top's own design file, so the top's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` checks run it on the RTL and on both netlists of the top, and the reference model answers FREE reads (its unit test ``test_free_register``).
 
 Mutants
 -------
@@ -64,7 +62,7 @@ The sign-off command's mutation check catches every drawn mutant of the tile and
 * the reset of the flags free list's retire-free counter inverted, since under every legal retire the tags pushed equal the retire head's advance, so the counter holds its reset value;
 * the APB map-tile register loaded while a read waits, since the core side reads it only while the request is up, and the request rises at the edge that loads the correct value.
 
-The mutation check of release 1.1 (configuration ``rename_free_readout``, run record of the release 1.1 ECO) drew over the patched RTL and caught 28 of 30, 19 of 20 in control logic. The same three mutants survive, and none in the FREE decode or the count select.
+The mutation check of release 1.1 (configuration ``rename_free_readout``, run record of the release 1.1 ECO) drew over the patched RTL and caught 28 of 30, 19 of 20 in control logic. The same three mutants survive, and none in the FREE decode or the count select. Release 1.2's figure is that of the top's configuration on the folded sources (runs/release.rst).
 
 Each was also built into a copy of the RTL, and all nine runs passed on it. That agrees with the reasoning but is not a proof. The retire-free counter is a weakness of the free list's design that these runs show: it carries no information under legal traffic.
 
@@ -73,6 +71,6 @@ Own checks
 
 Besides the sign-off command, ``make checks`` runs the project's own short checks: a scan shift simulation through all 27 chains, a four-state simulation in which no control or dispatch output is unknown after reset, flat timing across both levels, and the targets that the command does not measure. Each is shown failing once on a bad input in ``tests/cases`` (``make check-faults``).
 
-``make checks-free-readout`` runs the same checks on the release 1.1 ECO's database (the top's layout variant ``free_readout``) into ``build/checks_free_readout``, so that ``make checks`` stays on release 1.0. It gives flat timing with the tiles in both modes at both corners, the insertion delay and skew of the unchanged clock tree, the SLVT share, the static drop of tile and top summed at 1.25 times the peak-workload power (from the sign-off runs of ``rename_tile`` and ``rename_free_readout``), scan shift through all 27 chains, and the four-state reset simulation of the patched RTL, the reference netlist and the ECO's layout netlist. ``make signoff`` runs it after the ECO's sign-off.
+Release 1.1 ran the same checks on its ECO's database by ``make checks-free-readout``, which left the main line with the ECO.
 
 Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.

@@ -21,6 +21,9 @@ STATUS_ADDRESS = 0x0004
 MAP_BASE = 0x1000
 MAP_STRIDE = 512
 RETIRE_MAP_TILE = 8
+# release 1.1: table 9 of the map window holds the free counts, one word a free list
+FREE_TABLE = 9
+FREE_WORDS = 3
 
 HOLD = 1 << 0
 ERR_CLEAR = 1 << 1
@@ -145,9 +148,15 @@ def decode_map_address(address):
         return None
     tile = offset // MAP_STRIDE
     entry = (offset % MAP_STRIDE) // 4
+    if tile == FREE_TABLE and entry < FREE_WORDS:
+        return tile, entry
     if tile > RETIRE_MAP_TILE or entry > FLAGS_ENTRY:
         return None
     return tile, entry
+
+
+def free_address(register_class):
+    return map_address(FREE_TABLE, register_class)
 
 
 def map_entry_of(register_class, index):
@@ -216,6 +225,8 @@ class RenameModel:
         return list(self.free[register_class])
 
     def map_entry(self, tile, entry):
+        if tile == FREE_TABLE:
+            return self.free_count(entry)
         if tile == RETIRE_MAP_TILE:
             return self.retire_map[entry]
         return self.maps[tile][entry]

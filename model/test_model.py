@@ -253,6 +253,21 @@ class RenameModelTest(unittest.TestCase):
         self.assertEqual(second["dsp_pred_cond"][:3], [2, 0, 0])
         self.assertTrue(self.unit.status() & model.ERR_OPEN)
 
+    def test_free_register(self):
+        unit = self.unit
+        # table 9 of the map window: the free counts, 160, 160 and 71 after reset
+        self.assertEqual([unit.apb_read(model.free_address(c)) for c in (INTEGER, VECTOR, FLAGS)],
+                         [(160, 0), (160, 0), (71, 0)])
+        self.assertEqual(model.free_address(VECTOR), 0x2204)
+        # a group takes two integer tags and a flags tag, so the counts fall by as many a cycle later
+        unit.step(group({"dst": (INTEGER, 1), "flags_write": 1}, {"dst": (INTEGER, 2)}))
+        unit.step(model.idle_inputs())
+        self.assertEqual([unit.apb_read(model.free_address(c))[0] for c in (INTEGER, VECTOR, FLAGS)],
+                         [158, 160, 70])
+        # words 3 and up of table 9, and tables 10 and up, answer with an error
+        self.assertEqual(unit.apb_read(model.map_address(model.FREE_TABLE, 3))[1], 1)
+        self.assertEqual(unit.apb_read(model.map_address(model.FREE_TABLE + 1, 0))[1], 1)
+
     def test_core_reset(self):
         unit = model.RenameModel(reset_cycles=2)
         unit.apb_write(model.CTRL_ADDRESS, model.HOLD)

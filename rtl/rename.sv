@@ -779,7 +779,10 @@ module rename
     .map_data(map_data),
     .ro_index(ro_index),
     .tile_ro_data(tile_ro_data),
-    .retire_ro_data(retire_ro_data)
+    .retire_ro_data(retire_ro_data),
+    .int_free_count(int_free_count[TAG_W-1:0]),
+    .vec_free_count(vec_free_count[TAG_W-1:0]),
+    .flags_free_count(flags_free_count[TAG_W-1:0])
   );
 
   rename_apb u_apb (

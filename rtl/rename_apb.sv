@@ -34,6 +34,9 @@ module rename_apb
   localparam logic [APB_ADDR_W-1:0] CTRL_ADDR = 16'h0000;
   localparam logic [APB_ADDR_W-1:0] STATUS_ADDR = 16'h0004;
   localparam logic [APB_ADDR_W-1:0] MAP_BASE = 16'h1000;
+  // release 1.1: table 9 of the map window holds the free counts, one word a free list
+  localparam int FREE_TABLE = NUM_LANES + 1;
+  localparam int FREE_WORDS = 3;
 
   logic apb_rst;
   logic ack;
@@ -114,9 +117,11 @@ module rename_apb
   assign map_offset = apb_paddr - MAP_BASE;
   assign map_table = map_offset[APB_ADDR_W-1:9];
   assign map_word = map_offset[8:2];
-  assign map_hit = (apb_paddr >= MAP_BASE) && (map_offset[1:0] == 2'b00) && (map_table <= 7'(NUM_LANES)) && (map_word <= 7'(FLAGS_ENTRY));
+  assign map_hit = (apb_paddr >= MAP_BASE) && (map_offset[1:0] == 2'b00) &&
+                   (((map_table <= 7'(NUM_LANES)) && (map_word <= 7'(FLAGS_ENTRY))) ||
+                    ((map_table == 7'(FREE_TABLE)) && (map_word < 7'(FREE_WORDS))));
 
-  // one 512-byte window a map
+  // one 512-byte window a map, and table 9 for the free counts
   assign read_tile = map_table[3:0];
   assign read_entry = map_word;
 

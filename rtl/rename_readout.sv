@@ -15,7 +15,12 @@ module rename_readout
   // map read ports
   output logic [MAP_INDEX_W-1:0] ro_index,
   input  logic [NUM_LANES*TAG_W-1:0] tile_ro_data,
-  input  logic [TAG_W-1:0] retire_ro_data
+  input  logic [TAG_W-1:0] retire_ro_data,
+
+  // free counts of the integer, vector and flags lists, read as table 9 (release 1.1)
+  input  logic [TAG_W-1:0] int_free_count,
+  input  logic [TAG_W-1:0] vec_free_count,
+  input  logic [TAG_W-1:0] flags_free_count
 );
 
   logic request;
@@ -23,6 +28,7 @@ module rename_readout
   logic reading;
   logic [3:0] tile;
   logic [TAG_W-1:0] selected;
+  logic [TAG_W-1:0] free_selected;
 
   sync_bit u_request_sync (
     .clk(clk),
@@ -57,8 +63,17 @@ module rename_readout
     end
   end
 
+  // tables 8 and 9 share the branch after the tile terms; tile[0] tells them apart, and word 0 to 2 picks the list
   always_comb begin
-    selected = retire_ro_data;
+    case (ro_index[1:0])
+      2'd0: free_selected = int_free_count;
+      2'd1: free_selected = vec_free_count;
+      default: free_selected = flags_free_count;
+    endcase
+  end
+
+  always_comb begin
+    selected = tile[0] ? free_selected : retire_ro_data;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (tile == 4'(lane)) begin
         selected = tile_ro_data[lane*TAG_W +: TAG_W];

@@ -10,6 +10,10 @@ names another run. The clean ``make signoff`` of release 1.1 (commit d2b9678, re
 databases and gave every sign-off figure again. The path rows of the counts' update loop and of the 15 APB
 registers came from the path report of a later commit on the same databases.
 
+This record is kept as it was at release 1.1. In release 1.2 the two patches were folded into ``rtl/`` and
+``tb/``, and ``eco/free_readout``, the ECO's configuration, its design file and its make targets left the main
+line; they stand at commit d2b9678.
+
 Steps
 -----
 

@@ -1,7 +1,47 @@
 Release runs
 ============
 
-Release 1.0 is commit e27aaa3. Releases are named by commit, and no tag is kept.
+Release 1.0 is commit e27aaa3, release 1.1 commit d2b9678. Releases are named by commit, and no tag is kept. A release is rebuilt from a clone at its commit by ``make signoff``.
+
+Release 1.0 figures
+-------------------
+
+Every figure below comes from one ``make signoff`` of commit 7b21b56 on a fresh clone (run record Clean sign-off of both levels), unless the row names another run. The release commit's own ``make signoff`` and its ``--release`` runs are recorded below, with the same figures.
+
+================================= ============================= ============================================ ===========================================
+Target                            Limit                         Measured                                     Run
+================================= ============================= ============================================ ===========================================
+throughput                        8 ops a cycle (7.2 G ops/s)   8.000 ops a cycle                            sign-off ``bench``, ``test=workload``
+latency, decode to dispatch       at most 4 cycles              4 cycles                                     sign-off ``bench``, ``test=workload``
+tile sign-off                     SIGNOFF PASS                  SIGNOFF PASS, outline goal met               clean run
+top sign-off                      SIGNOFF PASS                  SIGNOFF PASS, outline goal met               clean run
+release bars, both levels         SIGNOFF PASS with --release   SIGNOFF PASS at both levels, nothing raised  runs/release.rst
+die outline                       at most 49,900.7 um²          279.18 x 178.74 um, 49,900.6 um²             sign-off ``goals``
+tile outline                      at most 4,060.3 um²           63.72 um square, 4,060.2 um²                 sign-off ``goals``
+tile setup and hold, both modes   0 ps at SS and FF, 5% OCV     +40.9 ps setup, +11.4 ps hold                sign-off ``slack``
+top setup and hold, both modes    0 ps at SS and FF, 5% OCV     +44.7 ps setup, +9.1 ps hold                 sign-off ``slack``
+flat setup and hold, both levels  0 ps                          +42.9 ps setup, +9.1 ps hold                 ``make check-flat-timing``
+insertion delay, flat             at most 600 ps                328.2 ps at SS                               ``make check-clock-tree``
+skew, flat                        at most 100 ps                30.6 ps at SS, 21.9 ps at FF                 ``make check-clock-tree``
+SLVT share                        at most 25% of cells          10.4% of the placed cells                    ``make check-vt``
+tile utilization at the floorplan 54%                           53.6%                                        ``make check-utilization``
+channels between tiles            at most 10 um                 8.10 um                                      ``make check-channels``
+static IR drop, tile              0.6% at workload power        0.312% VDD (column 2), 0.264% VSS (column 3) runs/tile_ir_columns.rst, every column
+static IR drop, top               1.8% at workload power        1.123% VDD, 0.961% VSS                       sign-off ``ir``
+IR drop, both levels, 1.25 x peak 3% per rail                   1.793% VDD, 1.531% VSS                       ``make check-ir``, runs/tile_ir_columns.rst
+power at the peak workload        (none)                        55.3 mW, tiles 8 x 4.32 mW                   sign-off ``power``
+coverage                          90% lines and branches        99.3% lines, 95.6% branches                  sign-off ``coverage``
+mutants                           26 of 30, 14 of 20 in control top 28 of 30, 19 of 20; tile 30 of 30        sign-off ``mutants``
+cells, tile                       estimate 22,000               18,296 placed; 16,603 synthesized            ``flow/count_cells.tcl`` on the routed tile
+cells, top                        estimate 14,000               41,864 placed; 22,937 synthesized            ``flow/count_cells.tcl`` on the routed top
+cells placed in total             estimate about 190,000        188,232 (8 tiles and top)                    as above
+================================= ============================= ============================================ ===========================================
+
+Placed cells count every instance of the routed database but taps, fill and the tiles themselves: logic, scan flops, port buffers, the clock tree and the repair buffers. A tile has 15,438 logic cells, 1,025 scan flops, 509 port buffers, 101 clock buffers and 1,223 repair buffers, with 698 taps and 19,015 fill and decap cells apart. The top has 16,682 logic and tie cells, 6,340 flops, 656 port buffers, 890 clock buffers and 17,296 repair buffers, most of them repeaters on the spine's long buses and hold buffers, with 1,406 taps and 48,869 fill cells apart. The trial synthesis corrected the first estimate to 16,603 cells a tile, 22,914 at the top and 155,738 placed, before scan, tree and repair (runs/trial_synthesis.rst).
+
+Release 1.0 sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 
 ``signoff run --release`` was run once on each level, on the databases of the clean ``make signoff`` of commit 7b21b56 (run record Clean sign-off of both levels). The tile's run used the configuration of commit 7b47a70 and the top's that of commit 9d394f9. Both differ from the clean run's only in how the tile's drop sources are given, one file for each tile column with column 2 as the default, and column 2's points are the same. The tile's run took 34 minutes at four jobs and the top's 55 minutes at eight, beside other runs.
 
@@ -15,7 +55,7 @@ The release bars raised nothing. Every check of either run has the same items, r
 Not covered by the release bars on this kit: the DRC deck ran on the same sample of windows as in the clean run (36 of the tile's 49, 101 of the top's 504). Further draws are in the run record DRC windows beyond the sample.
 
 The release commit's own sign-off
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff THREADS=8`` was then run on a fresh clone of commit e27aaa3, the commit that declares release 1.0, with an empty build folder. It took 87.9 minutes (5,275 s) and every step passed:
 
@@ -31,7 +71,7 @@ The release commit's own sign-off
 Every figure of both sign-off reports equals the clean run's of commit 7b21b56, and the project's checks printed the same lines. The commits after e27aaa3 up to c8d8d39 change only run records and the README.
 
 Sign-off of c8d8d39
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 A third ``make signoff THREADS=8`` was run on a fresh clone of commit c8d8d39 with an empty build folder. It took 71 minutes. Both levels gave SIGNOFF PASS, and the floorplan check and ``make checks`` passed. The lock check was not applicable at either level, because the clone had no lock beside it.
 
@@ -50,6 +90,31 @@ Flat timing gave +42.90 ps setup and +9.14 ps hold, the drop summed over both le
 
 Release 1.1
 -----------
+
+Release 1.1 is commit d2b9678. It added FREE to the routed 1.0 top by a functional ECO (run record of the release 1.1 ECO). The figures below come from its ``make signoff`` on a fresh clone, recorded after the table.
+
+================================= ============================= ============================================ ===========================================
+Target                            Limit                         Measured                                     Run
+================================= ============================= ============================================ ===========================================
+ECO sign-off                      SIGNOFF PASS                  SIGNOFF PASS, also with --release            ``signoff/rename_free_readout.toml``
+frozen ports, pins, outline, tree unchanged                     unchanged; 147 cells added, 36 removed,      sign-off ``frozen``
+                                                                none moved, 433 nets rerouted
+cells moved                       at most 0                     0                                            sign-off ``goals``
+top setup and hold, both modes    0 ps at SS and FF, 5% OCV     +40.8 ps setup, +9.1 ps hold                 sign-off ``slack``
+retirement-map readout path       0 ps                          +36.7 ps at SS (1.0: +77.8 ps)               ``make eco-paths``
+far-tile readout path             0 ps                          +102.5 ps at SS (1.0: +102.7 ps)             ``make eco-paths``
+flat setup and hold, both levels  0 ps                          +40.7 ps setup, +9.1 ps hold                 ``make checks-free-readout``
+insertion delay and skew, flat    600 ps, 100 ps                328.2 ps, 30.6 ps at SS (as 1.0)             ``make checks-free-readout``
+static IR drop, top               1.8% at workload power        1.124% VDD, 0.962% VSS                       sign-off ``ir``
+IR drop, both levels, 1.25 x peak 3% per rail                   1.795% VDD, 1.526% VSS                       ``make checks-free-readout``
+power at the peak workload        (none)                        55.34 mW (1.0: 55.32 mW)                     sign-off ``power``
+coverage                          90% lines and branches        99.3% lines, 95.8% branches                  sign-off ``coverage``
+mutants                           26 of 30, 14 of 20 in control 28 of 30, 19 of 20                           sign-off ``mutants``
+cells, top                        (none)                        41,975 placed (1.0: 41,864)                  sign-off ``placement``
+================================= ============================= ============================================ ===========================================
+
+Release 1.1 sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 is commit d2b9678. ``make signoff THREADS=8`` was run on a fresh clone of it with an empty build
 folder (under /var/cache, with the lock beside the clone). It built both 1.0 levels, signed them off and ran the
