@@ -7,7 +7,7 @@ CI_TILE_PLACED = $(call pnr_results,rename_tile)/3_place
 CI_TILE_MODES = flow func shift
 ci_pnr = $(PNR_EXE) -exit -no_init -threads $(CI_THREADS)
 
-.PHONY: check-placed equivalence-placed check-cases views-abstract views-abstract-free-readout
+.PHONY: check-placed equivalence-placed check-cases views-abstract
 
 # constraints, placement, macros and supply pins of the placed tile, once for each mode's constraints
 ci_check_placed = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(1) CHECK_SDC="$(2)" $(ci_pnr) flow/check_placed.tcl > $(3) 2>&1
@@ -83,7 +83,3 @@ endef
 
 views-abstract:
 	$(call views_abstract,$(CI_TOP_RESULTS),eco)
-
-# the release 1.1 top, from the ECO's variant
-views-abstract-free-readout:
-	$(call views_abstract,$(PNR_FREE_READOUT),free_readout)
