@@ -99,6 +99,12 @@ ir-maps-fault:
 	@$(call checks_fault,$(PYTHON) flow/ir_map.py tests/cases/ir_no_voltage.csv --level rename_tile --out $(IR_FAULT)/no_voltage.png,ir map: .*no column Voltage)
 	@$(call checks_fault,$(PYTHON) flow/ir_map.py tests/cases/ir_no_rows.csv --level rename_tile --out $(IR_FAULT)/no_rows.png,ir map: .*no rows)
 
+# the repair buffers' class table (pnr-buffer-classes) stops on a tile pin that is on no bus
+.PHONY: repair-classes-fault
+
+repair-classes-fault:
+	@$(call checks_fault,$(PYTHON) flow/repair_classes.py --final tests/cases/repair_buffers_unknown_pin.tsv --stage place=tests/cases/repair_buffers_stage.names,repair classes: .*is on no bus)
+
 # hand-off views
 VIEWS = build/views
 

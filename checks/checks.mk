@@ -27,7 +27,7 @@ CHECKS_TARGETS = check-vt check-utilization check-channels check-layers check-cl
 CHECKS_ALL = check-scan check-reset-x check-flat-timing $(CHECKS_TARGETS)
 CHECKS_FAULTS = check-scan-fault check-reset-x-fault check-flat-timing-fault \
 	check-vt-fault check-utilization-fault check-channels-fault check-layers-fault check-clock-tree-fault check-ir-fault \
-	check-views-sdc-fault ir-maps-fault
+	check-views-sdc-fault ir-maps-fault repair-classes-fault
 
 .PHONY: checks check-faults $(CHECKS_TARGETS) $(patsubst %,%-fault,$(CHECKS_TARGETS))
 

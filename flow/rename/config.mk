@@ -22,6 +22,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rename_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rename_tile_fast.lib
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/rename_tile_slow.lib
 
+export TOP_REPAIR_SETTINGS = $(FLOW_DIR)/../tools/top_repair_settings.tcl
+
 # floorplan: tiles placed by the floorplan, rows and taps in the spine only
 export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
@@ -34,8 +36,24 @@ export POST_PDN_TCL = $(FLOW_DIR)/rename/post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_TCL = $(TOP_REPAIR_SETTINGS)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# release 1.2 recovery (runs/recovery.rst), in tools/top_repair_settings.tcl, flow/rename/repair.tcl and
+# flow/rename/grt_repair.tcl; each can be set empty on make's command line to get the flow's own behaviour back
+# - no buffering of the nets into and over the tiles against crosstalk, which no limit or sign-off check asks for
+export TOP_NOISE_CURES ?= 0
+# - the placement estimate from the spine layers (TOP_WIRE_RC = 1) and the bus nets kept to M4 to M6
+#   (TOP_BUS_LAYERS = M4-M6) were tried and left out: both made the estimate and the routes worse
+export TOP_WIRE_RC ?=
+export TOP_BUS_LAYERS ?=
+# - hold repair may also use the kit's delay cells, at about 12 to 34 ps each at FF
+export TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# - after repair on global routes, cells go back to smaller sizes and higher thresholds where setup keeps 20 ps
+export TOP_RECOVER_POWER ?= 100
+export TOP_RECOVER_SETUP_MARGIN ?= 20
+export PRE_RESIZE_TCL = $(TOP_REPAIR_SETTINGS)
 
 # the post-placement repair stage does not apply the platform's cell bars itself
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
@@ -44,20 +62,28 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 # clock tree from the corner pin; the tiles' clock pins are balanced by the latency in their views
 # SLVT buffers take about 40 ps off the insertion delay at the slow corner. Flat skew counts the derates over
 # the whole clock path, so that is 7 ps less skew. The 900 buffers are 2% of the top's cells.
-export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max_slew 35 -max_skew 40 \
+# a bound of 20 ps on the skew was tried and left out: fewer hold cells at the ports, more on scan links and register
+# pairs, and 10 ps less setup slack (runs/recovery.rst)
+TOP_CTS_MAX_SKEW ?= 40
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max_slew 35 -max_skew $(TOP_CTS_MAX_SKEW) \
 	-buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
 	-root_buf BUFx16f_ASAP7_75t_SL
 
 # repair after the tree, against budgets that count from the built tree's mean arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_flow.sdc
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(FLOW_DIR)/rename/post_cts.tcl
+# hold margin of repair: the hold floor of 5 ps that release 1.2 keeps for a later metal-only ECO, plus the worst
+# loss from the flow's estimate on global routes to the sign-off, 2.6 ps on the baseline (runs/recovery.rst)
+export HOLD_SLACK_MARGIN ?= 8
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename/global_route.tcl
+# the repair on global routes is the top's own, as the flow's with setup and hold apart (flow/rename/repair.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename/grt_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
 
 # M8 and M9 carry no resistance in the platform, which stops the supply analysis

@@ -1,0 +1,20 @@
+# the top's repair against the built tree: as flow/post_cts.tcl, which the tile keeps, with setup and hold repaired
+# apart so that hold repair alone may use the delay cells (flow/rename/repair.tcl)
+source $::env(FLOW_DIR)/rename/repair.tcl
+source $::env(TOP_REPAIR_SETTINGS)
+
+# port budgets count from the mean clock arrival, which only the built tree gives
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC_FILE)
+estimate_parasitics -placement
+
+top_repair_timing
+detailed_placement
+estimate_parasitics -placement
+
+set ::env(PLACE_REPORT) 4_1_cts
+source $::env(FLOW_DIR)/report_place.tcl
+report_clock_latency -scenes slow -digits 1
+report_clock_latency -scenes fast -digits 1
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
