@@ -28,8 +28,8 @@ PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FIL
 	TILE_VIEWS=$(call pnr_results,rename_tile)
 
 .PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
-	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-route \
-	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count
+	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-estimate pnr-top-route \
+	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count pnr-buffer-classes
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
 
@@ -90,6 +90,12 @@ pnr-top-cts: pnr-top-place
 
 pnr-top-grt: pnr-top-cts
 	$(PNR_TOP_ORFS) grt
+
+# the flow's own timing of the repaired global routes (estimated wires), in both modes at both corners, to set
+# beside the sign-off's; run on a built top, it does not start the flow
+pnr-top-estimate:
+	$(call pnr_mode,$(PNR_TOP_ORFS),$(PNR_TOP_RESULTS)/5_1_grt.odb,rename_func,$(PNR_BUILD)/rename/reports/asap7/rename/base/5_func.rpt)
+	$(call pnr_mode,$(PNR_TOP_ORFS),$(PNR_TOP_RESULTS)/5_1_grt.odb,rename_shift,$(PNR_BUILD)/rename/reports/asap7/rename/base/5_shift.rpt)
 
 pnr-top-route: pnr-top-grt
 	$(PNR_TOP_ORFS) route
@@ -159,6 +165,32 @@ pnr-check:
 pnr_count = COUNT_DB=$(2)/6_final.odb COUNT_OUT=$(PNR_BUILD)/$(1)_cells.csv \
 	$(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/count_cells.tcl > $(PNR_BUILD)/$(1)_cells.log 2>&1 \
 	|| { cat $(PNR_BUILD)/$(1)_cells.log; exit 1; }
+
+# repair buffers of the routed top by the step that added them and by what they serve, with the sign-off's power
+# of each class (flow/repair_buffers.tcl on the final database and on each earlier stage's, flow/repair_classes.py)
+BUFFER_CLASSES ?= $(PNR_BUILD)/rename_buffers
+BUFFER_POWER ?= $(PNR_ROOT)/build/signoff/rename/power/instances.tsv
+BUFFER_STAGES = place:base/3_3_place_gp place:base/3_4_place_resized cts:base/4_1_cts grt:base/5_1_grt \
+	route:base/5_route eco:eco/6_final
+buffer_dump = BUFFERS_DB=$(PNR_TOP_RESULTS)/../$(1).odb BUFFERS_OUT=$(BUFFER_CLASSES)/$(2) $(3) \
+	$(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/repair_buffers.tcl >> $(BUFFER_CLASSES)/dump.log 2>&1 \
+	|| { tail -5 $(BUFFER_CLASSES)/dump.log; exit 1; }
+
+define buffer_newline
+
+
+endef
+
+pnr-buffer-classes:
+	rm -rf $(BUFFER_CLASSES)
+	mkdir -p $(BUFFER_CLASSES)
+	$(call buffer_dump,eco/6_final,final.tsv)
+	$(foreach stage,$(BUFFER_STAGES),$(call buffer_dump,$(lastword $(subst :, ,$(stage))),$(subst /,_,$(lastword $(subst :, ,$(stage)))).names,BUFFERS_NAMES_ONLY=1)$(buffer_newline))
+	$(PYTHON) $(PNR_ROOT)/flow/repair_classes.py --rules --final $(BUFFER_CLASSES)/final.tsv \
+		$(foreach stage,$(BUFFER_STAGES),--stage $(firstword $(subst :, ,$(stage)))=$(BUFFER_CLASSES)/$(subst /,_,$(lastword $(subst :, ,$(stage)))).names) \
+		$(if $(BUFFER_POWER),--power $(BUFFER_POWER)) --csv $(BUFFER_CLASSES)/classes.csv \
+		> $(BUFFER_CLASSES)/classes.txt || { cat $(BUFFER_CLASSES)/classes.txt; exit 1; }
+	cat $(BUFFER_CLASSES)/classes.txt
 
 pnr-count:
 	$(call pnr_count,rename_tile,$(PNR_TILE_RESULTS))

@@ -1,0 +1,36 @@
+# the top's repair settings (release 1.2 recovery), sourced by each step that estimates or routes wires: before
+# global placement and the placement repair, after the clock tree and before global routing
+
+# TOP_NOISE_CURES: 0 ends the layout tool's buffering of nets into and over the tiles against crosstalk, which no
+# limit of the specification or check of the sign-off asks for; kept in the database
+if { [info exists ::env(TOP_NOISE_CURES)] && $::env(TOP_NOISE_CURES) ne "" } {
+  set_signoff_parts -noise_cures $::env(TOP_NOISE_CURES)
+  utl::info FLW 990 "noise cures $::env(TOP_NOISE_CURES)"
+}
+
+# TOP_WIRE_RC: the placement estimate of signal wires from the layers that the spine's long wires take, M4 and M6
+# east to west and M5 north to south, in place of the platform's one value for all (M3's resistance). Each step
+# loads the platform's values again, so each estimate on a placement sets them anew.
+if { [info exists ::env(TOP_WIRE_RC)] && $::env(TOP_WIRE_RC) eq "1" } {
+  set_wire_rc -signal -layers {M4 M5 M6}
+  utl::info FLW 993 "signal wire estimate from M4, M5 and M6"
+}
+
+# TOP_BUS_LAYERS: the nets between the spine and the tiles' bus pins keep to these layers in routing and in the
+# estimates, and the buffers added on them later take the same range
+if { [info exists ::env(TOP_BUS_LAYERS)] && $::env(TOP_BUS_LAYERS) ne "" } {
+  set bus_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+      if { [regexp {^(bc_|wk_|rs_|ro_|op_|opd_)} [[$iterm getMTerm] getName]] } {
+        lappend bus_nets [$net getName]
+      }
+    }
+  }
+  set bus_nets [lsort -unique $bus_nets]
+  set_net_routing -layers $::env(TOP_BUS_LAYERS) [get_nets $bus_nets]
+  utl::info FLW 994 "[llength $bus_nets] nets to the tiles' bus pins kept to $::env(TOP_BUS_LAYERS)"
+}
