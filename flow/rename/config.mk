@@ -53,6 +53,8 @@ export TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # - after repair on global routes, cells go back to smaller sizes and higher thresholds where setup keeps 20 ps
 export TOP_RECOVER_POWER ?= 100
 export TOP_RECOVER_SETUP_MARGIN ?= 20
+# - every output port gets a buffer of its own also where the scan stitch joined it to a flop that drives logic
+export TOP_PORT_BUFFERS ?= 1
 export PRE_RESIZE_TCL = $(TOP_REPAIR_SETTINGS)
 
 # the post-placement repair stage does not apply the platform's cell bars itself
