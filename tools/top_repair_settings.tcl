@@ -34,3 +34,27 @@ if { [info exists ::env(TOP_BUS_LAYERS)] && $::env(TOP_BUS_LAYERS) ne "" } {
   set_net_routing -layers $::env(TOP_BUS_LAYERS) [get_nets $bus_nets]
   utl::info FLW 994 "[llength $bus_nets] nets to the tiles' bus pins kept to $::env(TOP_BUS_LAYERS)"
 }
+
+# TOP_PORT_BUFFERS: every output port gets a buffer of its own. The flow buffers the ports before global placement,
+# and the scan stitch after it joins each chain's last flop to its scan_out port, so a chain whose last flop also
+# drives logic leaves that port on the logic's net. The crosstalk buffering used to put a buffer there by chance.
+if { [info exists ::env(TOP_PORT_BUFFERS)] && $::env(TOP_PORT_BUFFERS) eq "1" } {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "OUTPUT" } { continue }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [llength [$net getITerms]] == 0 } { continue }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "NULL" } { continue }
+    set master [[$driver getInst] getMaster]
+    if { [$master isBlock] || [string match BUF* [$master getName]] } { continue }
+    lassign [[$driver getInst] getLocation] x y
+    set units [expr { double([$block getDbUnitsPerMicron]) }]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+      -location [list [expr { $x / $units }] [expr { $y / $units }]] -buffer_name output -net_name [$bterm getName]_buffered]
+    utl::info FLW 996 "output port [$bterm getName] on the net of [[$driver getInst] getName] gets the buffer [get_full_name $buffer]"
+  }
+}
