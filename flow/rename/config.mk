@@ -55,7 +55,7 @@ export TOP_RECOVER_POWER ?= 100
 export TOP_RECOVER_SETUP_MARGIN ?= 20
 # - every output port gets a buffer of its own also where the scan stitch joined it to a flop that drives logic
 export TOP_PORT_BUFFERS ?= 1
-export PRE_RESIZE_TCL = $(TOP_REPAIR_SETTINGS)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/rename/pre_resize.tcl
 
 # the post-placement repair stage does not apply the platform's cell bars itself
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
