@@ -38,7 +38,9 @@ if { [info exists ::env(TOP_BUS_LAYERS)] && $::env(TOP_BUS_LAYERS) ne "" } {
 # TOP_PORT_BUFFERS: every output port gets a buffer of its own. The flow buffers the ports before global placement,
 # and the scan stitch after it joins each chain's last flop to its scan_out port, so a chain whose last flop also
 # drives logic leaves that port on the logic's net. The crosstalk buffering used to put a buffer there by chance.
-if { [info exists ::env(TOP_PORT_BUFFERS)] && $::env(TOP_PORT_BUFFERS) eq "1" } {
+# Done before the placement repair only (flow/rename/pre_resize.tcl sets ::top_buffer_outputs), since the flow
+# takes every buffer out again before global placement.
+if { [info exists ::env(TOP_PORT_BUFFERS)] && $::env(TOP_PORT_BUFFERS) eq "1" && [info exists ::top_buffer_outputs] } {
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
     if { [$bterm getIoType] ne "OUTPUT" } { continue }
