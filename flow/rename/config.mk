@@ -87,6 +87,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename/grt_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
+# hold repaired once more on the detailed routes: the floor of 5 ps plus the 1.5 ps by which the repair's own
+# extraction read the worst hold above the sign-off on a candidate without this step (6.9 against 5.4 ps), rounded up
+export TOP_ROUTED_HOLD_MARGIN ?= 7
 
 # M8 and M9 carry no resistance in the platform, which stops the supply analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rename/layer_rc.tcl
