@@ -28,7 +28,7 @@ PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FIL
 	TILE_VIEWS=$(call pnr_results,rename_tile)
 
 .PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
-	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-estimate pnr-top-crosstalk pnr-top-route \
+	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-estimate pnr-top-crosstalk pnr-top-bus-estimate pnr-top-route \
 	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count pnr-buffer-classes
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
@@ -121,6 +121,13 @@ pnr-top-crosstalk:
 		XTALK_SDC=$(PNR_ROOT)/constraints/rename_func.sdc XTALK_REPORT=$(PNR_BUILD)/rename/reports/asap7/rename/eco/crosstalk.rpt \
 		RUN_SCRIPT=$(PNR_ROOT)/tools/crosstalk_timing.tcl RUN_LOG_NAME_STEM=crosstalk run
 	cat $(PNR_BUILD)/rename/reports/asap7/rename/eco/crosstalk.rpt
+
+# the spine buses' worst setup into the tiles on the placement estimate and on the routes (review row P3)
+pnr-top-bus-estimate:
+	$(PNR_TOP_ORFS) BUS_ODB=$(PNR_TOP_ECO)/6_final.odb BUS_SPEF=$(PNR_TOP_ECO)/6_final.spef \
+		BUS_SDC=$(PNR_ROOT)/constraints/rename_func.sdc BUS_REPORT=$(PNR_BUILD)/rename/reports/asap7/rename/eco/bus_estimate.rpt \
+		RUN_SCRIPT=$(PNR_ROOT)/tools/bus_estimate.tcl RUN_LOG_NAME_STEM=bus_estimate run
+	cat $(PNR_BUILD)/rename/reports/asap7/rename/eco/bus_estimate.rpt
 
 # flat timing of the routed levels at each corner, tiles by their own netlist and parasitics
 pnr_flat = $(PNR_TOP_ORFS) FLAT_CORNER=$(1) FLAT_TILE_NETLIST=$(PNR_TILE_RESULTS)/6_final.v \
