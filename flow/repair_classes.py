@@ -25,7 +25,9 @@ STEPS = {
     "grt_design": "slew, capacitance and length repair after global routing",
     "grt_setup": "setup repair after global routing",
     "grt_hold": "hold repair after global routing",
-    "route": "after detailed routing",
+    "route_hold": "hold repair on the detailed routes",
+    "route_setup": "setup repair on the detailed routes",
+    "route_design": "slew and capacitance repair on the detailed routes",
     "eco": "the clock ECO on the routed top",
 }
 
@@ -133,7 +135,7 @@ def step_of(name, stage, names):
     prefix = prefix_of(name)
     if stage == "place":
         kind = "place"
-    elif stage in ("cts", "grt"):
+    elif stage in ("cts", "grt", "route"):
         if prefix in HOLD_PREFIXES:
             kind = stage + "_hold"
         elif prefix in SETUP_PREFIXES:
