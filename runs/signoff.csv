@@ -11,20 +11,20 @@ rename,bench_ops_per_cycle,8
 rename,bench_steady_end_ns,2365.3
 rename,bench_steady_start_ns,143.3
 rename,bench_wakeup_tags_per_cycle,11
-rename,cell_area_um2,5892.84
+rename,cell_area_um2,4916.94
 rename,core_area_um2,14020.4
 rename,die_area_um2,49900.6
 rename,excepted_endpoints,116
 rename,exceptions,12
-rename,hold_slack_ns,0.009124
+rename,hold_slack_ns,0.010867
 rename,max_delays_ns,1.111
 rename,period_ns,1.111
-rename,power_mw,55.3206
-rename,setup_slack_ns,0.044739
-rename,synth_cells,22937
+rename,power_mw,51.987
+rename,setup_slack_ns,0.04145
+rename,synth_cells,23058
 rename,throughput_gops,7.20072
 rename,timed_endpoints,35134
-rename,wire_length_um,503563
+rename,wire_length_um,494459
 rename_free_readout,bench_envelope_all_flags_ops_per_cycle,3.2
 rename_free_readout,bench_envelope_all_flags_short_ops_per_cycle,5.633
 rename_free_readout,bench_envelope_flags3_ops_per_cycle,8
