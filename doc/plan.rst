@@ -140,6 +140,17 @@ less earliest early arrival  78.4 ps            49.9 ps
 
 The map-update loop launches in the spine and captures in every tile, so the tiles' registers are aimed at the top's mean arrival rather than at their own pins.
 
+Repair of the top (release 1.2)
+-------------------------------
+
+Release 1.2 keeps the outline, pins, tiles and clock entry, and changes only how the top's flow repairs its wires and paths. The settings stand in the top's own flow configuration, so the tile's build does not read them (run record of the release 1.2 recovery).
+
+Repeaters on the spine buses. A bus bit runs from its register in the spine along the spine to the tiles of up to four columns, and reaches each tile's pins north or south. With the platform's values for M6 (11.9 ohm/um, 0.176 fF/um) and M4 (20.3 ohm/um, 0.189 fF/um) and a BUFx4 (about 30 ps of its own delay at SS, 1.7 kohm of drive, 0.51 fF of input), the delay of a repeated wire is least at a spacing of sqrt(2 x 30 ps / (r c)), about 170 um on M6 and 125 um on M4. A bit along the whole spine (280 um) thus needs two or three repeaters on the trunk and one driver a tile column for the taps, five to seven in all. The layout tool's own buffering against crosstalk on nets into and over the tiles, which no limit of the specification asks for, had put about 12 a bit on the 420 bits of the map-write, flag-write, wakeup and restore buses (4,919 buffers) and turned the long wires into many short ones; with it off, repair leaves 5.9 a bit (2,457). Giving the estimate the trunk's layers (M4 to M6) for every net, or keeping the bus nets to those layers, was tried and made both the estimate and the routes worse, since most nets are short and route on M2 and M3.
+
+Hold margin. Hold repair aims at the hold floor that release 1.2 keeps for a later metal-only ECO (5 ps) plus the worst loss between the flow's estimate on global routes and the sign-off, which the baseline build showed at 2.6 ps (slow corner, both modes; 1.4 ps at the fast corner). The margin is therefore 8 ps, down from 10 ps. Hold repair alone may use the kit's delay cells (HB1xp67 to HB4xp67, about 12 to 34 ps at FF), which the platform bars with every cell of fractional drive; setup repair runs first, with the platform's cells. Port hold comes from the spread of the clock's arrival: the port budgets count from the mean arrival of the top's registers, and the retire and wakeup registers at the east end clock up to 43 ps after it at FF.
+
+Power recovery. After repair on global routes, cells go back to smaller sizes and higher thresholds where setup keeps 20 ps on the flow's estimate, which reads setup 2 to 30 ps worse than the sign-off. The release's floors are +20 ps setup and +5 ps hold at sign-off.
+
 Power grid
 ----------
 

@@ -73,4 +73,6 @@ Besides the sign-off command, ``make checks`` runs the project's own short check
 
 Release 1.1 ran the same checks on its ECO's database by ``make checks-free-readout``, which left the main line with the ECO.
 
+Release 1.2 adds the table of the top's repair buffers by step and class (``make pnr-buffer-classes``, ``flow/repair_buffers.tcl`` and ``flow/repair_classes.py``), which stops on a row that it cannot classify; ``make repair-classes-fault`` shows it failing on a table with a tile pin that no bus names, and ``make check-faults`` runs that case with the others. The flow's estimate in both modes (``make pnr-top-estimate``), the spine buses' estimate against the routes (``make pnr-top-bus-estimate``) and the timing with the layout tool's crosstalk terms (``make pnr-top-crosstalk``) are reports for the run record, not checks.
+
 Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.

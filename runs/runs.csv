@@ -26,3 +26,14 @@ eco_free_readout,2026-12-20,a9e4f2c,rename_free_readout,sign-off (--record),40.8
 ci_release_1_1,2026-12-20,d2b9678,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 590 s with the new step bench-rename_free_readout (96 s)
 clean_signoff_1_1,2026-12-20,d2b9678,all,sign-off,40.8,0,9.1,,0,5901,make signoff of release 1.1 from a fresh clone: rename_tile rename and rename_free_readout SIGNOFF PASS; floorplan checks eco and checks-free-readout pass in 118 minutes; 1.0 figures unchanged
 eco_release_bars,2026-12-20,a9e4f2c,rename_free_readout,sign-off (--release),40.8,0,9.1,,0,5901,signoff run --release of the ECO: SIGNOFF PASS with nothing raised
+ci_fold_1_2,2026-12-20,27d84d0,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME after the 1.1 patches were folded: make ci passes in 793 s beside a top sign-off; the ECO's bench step is gone and function-rename runs test=free
+baseline_1_2,2026-12-20,27d84d0,rename,sign-off,51.9,0,7.9,,0,5915,folded 1.1 top built with the 1.0 flow: 17232 repair buffers of 41878 placed cells; top's own power 20.99 mW; SIGNOFF FAIL on levels alone (the tile's report predates the folded RTL); 29 checks pass with record
+recovery_e1_noise,2026-12-20,27d84d0+,rename,global route,10.4,,9.5,,,,crosstalk cures off: 8896 repair buffers at global route; slew repair there adds 2 in place of 5263
+recovery_e2_hold_cells,2026-12-20,27d84d0+,rename,global route,32.7,,9.2,,,,E1 with the delay cells for hold and a hold margin of 6 ps: 7486 repair buffers; hold buffers 3470 from 4879
+recovery_e3_estimate,2026-12-20,27d84d0+,rename,global route,20.2,,1.5,,,,E1 with an M4 to M6 estimate for every net and bus nets kept to M4 to M6: setup at global route starts at -100.9 ps; 8338 buffers; dropped
+recovery_e4_power,2026-12-20,27d84d0+,rename,global route,33.1,,9.6,,,,E2 with power recovery to 20 ps of setup: 2594 cells resized; no buffer removed
+recovery_e5_layers,2026-12-20,27d84d0+,rename,global route,4.4,,9.8,,,,E2 with the bus nets kept to M4 to M6: routes 3% longer and 28 ps less setup; dropped
+recovery_e6_skew,2026-12-20,27d84d0+,rename,global route,22.1,,9.8,,,,E2 with a skew bound of 20 ps: 7368 buffers; port hold down but scan-link and pair hold up and 10 ps less setup; dropped
+recovery_e7_candidate,2026-12-20,0804cd7,rename,sign-off,47.4,0,7.2,,,,release settings with hold margin 8 at 8 threads: 7491 repair buffers; top's own power 17.13 mW; electrical fails on scan_out[19] (no port buffer after the scan stitch); sign-off stopped before drc
+recovery_e9_candidate,2026-12-20,0b86527,rename,sign-off,41.8,0,5.4,,,,output-port buffers after the scan stitch: 7165 repair buffers; electrical passes; hold +5.4 ps on one scan link that lost 4.2 ps to detailed routing; top's own power 17.43 mW; stopped in drc
+recovery_e12_candidate,2026-12-20,1180dc7,rename,sign-off (--record of size placement routing power slack),41.5,0,10.9,,,4917,hold repaired again on the detailed routes to 7 ps: 7788 repair buffers (623 added there); top's own power 17.45 mW; block 51.99 mW; rows of runs/signoff.csv
