@@ -65,3 +65,22 @@ its own.
    check-cases          pass     69 s
    early-rename_tile    pass    174 s
    function-rename      pass    590 s
+
+Release 1.2
+-----------
+
+``.ci/run`` was run on a fresh clone of commit 27d84d0, after the 1.1 patches were folded into ``rtl/`` and ``tb/`` and the ECO's step left, with an empty HOME: ``make ci`` passed in 793 s beside a top sign-off and layout runs (load about 20). ``function-rename`` now runs ``test=free`` in the top's own bench. It was run again on a fresh clone of commit dc2ed00, the release 1.2 commit, beside the release run's tile sign-off: ``make ci`` passed in 494 s.
+
+::
+
+   model                pass      0 s
+   synth                pass     24 s
+   pnr-tile-place       pass     66 s
+   check-placed         pass     35 s
+   check-floorplan      pass      2 s
+   equivalence-placed   pass      7 s
+   early-rename         pass    119 s
+   function-rename_tile pass    199 s
+   check-cases          pass     73 s
+   early-rename_tile    pass    155 s
+   function-rename      pass    494 s
