@@ -53,6 +53,9 @@ export TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # - after repair on global routes, cells go back to smaller sizes and higher thresholds where setup keeps 20 ps
 export TOP_RECOVER_POWER ?= 100
 export TOP_RECOVER_SETUP_MARGIN ?= 20
+# - repair keeps every net but the clocks at 63 loads (64 pins with the driver) or fewer, as the floorplan check asks
+#   of the scan enable's tree
+export TOP_MAX_FANOUT ?= 63
 # - every output port gets a buffer of its own also where the scan stitch joined it to a flop that drives logic
 export TOP_PORT_BUFFERS ?= 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/rename/pre_resize.tcl
