@@ -8,6 +8,12 @@ if { [info exists ::env(TOP_NOISE_CURES)] && $::env(TOP_NOISE_CURES) ne "" } {
   utl::info FLW 990 "noise cures $::env(TOP_NOISE_CURES)"
 }
 
+# TOP_MAX_FANOUT: the fanout that repair keeps on every net but the clocks. Without the crosstalk buffering, repair
+# left one net of the scan enable's tree at 65 pins (64 loads), over the 64 pins that the floorplan check allows it.
+if { [info exists ::env(TOP_MAX_FANOUT)] && $::env(TOP_MAX_FANOUT) ne "" } {
+  set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
+}
+
 # TOP_WIRE_RC: the placement estimate of signal wires from the layers that the spine's long wires take, M4 and M6
 # east to west and M5 north to south, in place of the platform's one value for all (M3's resistance). Each step
 # loads the platform's values again, so each estimate on a placement sets them anew.
