@@ -114,3 +114,5 @@ Release 1.1 adds one software-visible register, FREE, which returns the free cou
 Release 1.1 added the register by a functional ECO on the routed top of release 1.0, which left the ports, the pins and their order, the outline, the clock tree and the scan chains as they were. Its views were written as ``rename_free_readout.*`` beside those of 1.0 by the ``make views`` of commit d2b9678, with the module, LEF macro and Liberty cell named ``rename`` in both.
 
 Release 1.2 builds the same function from its sources, and ``make views`` writes one top, ``rename.*``, with that function. The tile's views are those of release 1.0. The port budgets, the clock and reset rules, the operating envelope and the test description above hold for all three releases.
+
+What release 1.2 changes for the chip: nothing at the pins, their order or their layers, the outline, the bumps or the clock entry. The top's layout is new: it was built again with fewer repair buffers (run record of the release 1.2 recovery), so the top's GDS, LEF obstructions, netlist, parasitics and timing views are new files, and a chip that used the 1.1 views takes the 1.2 set whole. The top's own power at the peak workload is 17.15 mW (1.1: about 20.8 mW), so the block's total is 51.68 mW, and the static drop and the figures of the tables above are those of the release record's section Release 1.2. The layout tool's buffering against crosstalk into and over the tiles is off in 1.2; crosstalk is neither specified nor analysed by the sign-off, and by the tool's own model the worst setup path reads 59 ps worse than in a top built with it (-180.8 against -121.8 ps) (run record, section Crosstalk). A chip-level crosstalk analysis should include the top's spine buses.

@@ -69,7 +69,7 @@ its own.
 Release 1.2
 -----------
 
-``.ci/run`` was run on a fresh clone of commit 27d84d0, after the 1.1 patches were folded into ``rtl/`` and ``tb/`` and the ECO's step left, with an empty HOME: ``make ci`` passed in 793 s beside a top sign-off and layout runs (load about 20). ``function-rename`` now runs ``test=free`` in the top's own bench. It was run again on a fresh clone of commit dc2ed00, the release 1.2 commit, beside the release run's tile sign-off: ``make ci`` passed in 494 s.
+``.ci/run`` was run on a fresh clone of commit 27d84d0, after the 1.1 patches were folded into ``rtl/`` and ``tb/`` and the ECO's step left, with an empty HOME: ``make ci`` passed in 793 s beside a top sign-off and layout runs (load about 20). ``function-rename`` now runs ``test=free`` in the top's own bench. It was run again on a fresh clone of commit dc2ed00, the first release 1.2 candidate, beside that commit's release run: ``make ci`` passed in 494 s, and on a fresh clone of commit 03beca0, the release 1.2 commit, beside its release run: ``make ci`` passed in 608 s. The two commits between them change only the top's layout settings, which no CI step runs.
 
 ::
 

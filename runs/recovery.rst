@@ -254,16 +254,33 @@ E10 to E12. Hold is therefore repaired once more on the detailed routes, on the 
 
 Not attempted in this release: a planned repeater chain for each broadcast bit with one tap a tile column (the map-write, flag-write, wakeup and restore buses keep 2,457 buffers on 420 bits, 5.9 a bit, within the five to seven that the repeater spacing of doc/plan.rst gives, so a planned chain would gain little), moving the port registers' clock ahead of the mean arrival, and reordering scan links by clock leaf.
 
+Release
+-------
+
+The release commit 03beca0 adds one setting to E12's, a bound of 63 loads on every net but the clocks, after the first release candidate failed the floorplan check on a 65-pin net of the scan enable's tree (runs/release.rst, section Release 1.2). Its ``make signoff`` gave 7,992 repair buffers (1,048 of them from the hold repair on the detailed routes), the top's own power 17.15 mW, setup +47.6 ps and hold +11.5 ps; the class table is in the release record.
+
+The spine buses' worst setup into the tiles at SS on the release top (``make pnr-top-bus-estimate``, P3), from the platform's placement estimate, from an estimate with the spine layers' values and from the flow's extraction of the routes:
+
+================================ ========== =========== ======== ========
+parasitics (ps)                  map writes flag writes wakeups  restore
+================================ ========== =========== ======== ========
+placement estimate               +25.5      +37.5       +40.1    +77.4
+estimate from M4, M5 and M6      +37.6      +62.1       +65.2    +96.5
+routes, flow's extraction        +66.1      +92.9       +67.8    +105.8
+================================ ========== =========== ======== ========
+
+For the bus nets the spine layers' values come nearer the routes than the platform's single value, which reads them 28 to 55 ps worse; for the whole top they made the estimate optimistic (E3), since most nets are short and route on M2 and M3. The readout index is left out of the table: no path ends at its tile pins, since in the tile's timing view they lead through the map's read select to ``ro_data``, and those paths end at the top's readout register.
+
 Crosstalk
 ---------
 
 The sign-off does not analyse crosstalk, and the specification sets no limit on it. As a stand-in, ``make pnr-top-crosstalk`` (``tools/crosstalk_timing.tcl``) times the routed top in functional mode on the flow's extraction, plain and then with the layout tool's coupling terms alone:
 
-================== ============================= =============================
+================== ============================= ==================================
 Database           plain (SS setup, FF hold)     coupling terms (SS setup, FF hold)
-================== ============================= =============================
+================== ============================= ==================================
 baseline           +39.2 ps, +8.5 ps             -121.8 ps, -4.2 ps
-E7 candidate       +32.2 ps, +8.1 ps             -222.7 ps, -16.3 ps
-================== ============================= =============================
+release 1.2        +36.2 ps, +11.6 ps            -180.8 ps, -18.9 ps
+================== ============================= ==================================
 
-By the tool's model, which takes every coupled neighbour as switching against the victim, neither top meets timing, the release 1.0 style top with its cures included; without the cures the worst setup path (the flag-write bus to tile 0) reads 101 ps worse than the baseline's worst (the wakeup bus to tile 0). This is listed as an open risk of release 1.2: crosstalk is neither specified nor signed off, and a chip-level analysis of it would judge both releases.
+By the tool's model, which takes every coupled neighbour as switching against the victim, neither top meets timing, the release 1.0 style top with its cures included; without the cures the worst setup path (the map-write bus to tile 4) reads 59 ps worse than the baseline's worst (the wakeup bus to tile 0), and the worst hold 14.7 ps worse. This is listed as an open risk of release 1.2: crosstalk is neither specified nor signed off, and a chip-level analysis of it would judge both releases.

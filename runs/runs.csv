@@ -37,4 +37,6 @@ recovery_e6_skew,2026-12-20,27d84d0+,rename,global route,22.1,,9.8,,,,E2 with a 
 recovery_e7_candidate,2026-12-20,0804cd7,rename,sign-off,47.4,0,7.2,,,,release settings with hold margin 8 at 8 threads: 7491 repair buffers; top's own power 17.13 mW; electrical fails on scan_out[19] (no port buffer after the scan stitch); sign-off stopped before drc
 recovery_e9_candidate,2026-12-20,0b86527,rename,sign-off,41.8,0,5.4,,,,output-port buffers after the scan stitch: 7165 repair buffers; electrical passes; hold +5.4 ps on one scan link that lost 4.2 ps to detailed routing; top's own power 17.43 mW; stopped in drc
 recovery_e12_candidate,2026-12-20,1180dc7,rename,sign-off (--record of size placement routing power slack),41.5,0,10.9,,,4917,hold repaired again on the detailed routes to 7 ps: 7788 repair buffers (623 added there); top's own power 17.45 mW; block 51.99 mW; rows of runs/signoff.csv
-ci_release_1_2,2026-12-20,dc2ed00,both,CI,,,,,,,.ci/run on a fresh clone of the release 1.2 commit with an empty HOME: make ci passes in 494 s beside the release run
+ci_candidate_1_2,2026-12-20,dc2ed00,both,CI,,,,,,,.ci/run on a fresh clone of the first release 1.2 candidate with an empty HOME: make ci passes in 494 s beside its release run
+release_candidate_1_2,2026-12-21,dc2ed00,both,sign-off,41.5,0,10.9,,0,4917,make signoff of a fresh clone: rename_tile and rename SIGNOFF PASS (tile files byte for byte as 1.0) and make checks pass but the floorplan check fails on a 65-pin net of the top's scan enable tree at placement; 70 minutes; tile --release passes
+ci_release_1_2,2026-12-21,03beca0,both,CI,,,,,,,.ci/run on a fresh clone of the release 1.2 commit with an empty HOME: make ci passes in 608 s beside the release run
