@@ -255,3 +255,43 @@ The ECO departs from the release 1.1 plan in its cells: each count bit is taken 
      - ``test=free`` checks bits 31 to 8.
 
 The reviewer's open questions were answered from the build: the flags count register is 9 bits wide like the others, every count bit is on a QN output (the equivalence proof covers the polarity), each tap net is reached from its register through buffers and inverters only, and ``map_entry`` and ``map_tile`` have no clock gate. The counts' own update paths lost 9.7 ps to the added pins and keep +280.9 ps (run record of the release 1.1 ECO).
+
+Review of release 1.2
+---------------------
+
+The release 1.2 section of the plan (power and area recovery of the top, on the 1.1 function) was reviewed from the requirements and the plan, and raised rows P1 to P5. Each row's test or run is below; the figures are those of the release run (runs/release.rst, section Release 1.2) unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - minor
+     - The plan's tag table gave 128 vector and 64 flags tags (rings of 96 and 64), so a check written from it expects FREE to read 96 and 63 after reset, where the built design and the 1.1 testbench give 160 and 71.
+     - The implementation plan's table (section Registers and tags) gives 192, 192 and 72 tags with rings of 160, 160 and 72, and the interface gives 160, 160 and 71 after reset. The reference model's unit test ``test_free_register`` reads 160, 160 and 71.
+     - ``test=free`` on the folded RTL and on both netlists: sign-off ``bench`` and ``gatesim`` of ``rename`` pass (14 of 14 and 20 of 20 items in the release run).
+   * - P2
+     - serious
+     - Dropping the flow's 10 ps hold margin to 0 lands paths that repair left at +10 ps near -0.9 ps at sign-off.
+     - The baseline shows the flow's estimate on global routes 2.6 ps above the sign-off at SS and 1.4 ps at FF, in both modes (run record of the release 1.2 recovery, section Baseline). The margin is 5 + 2.6, rounded up to 8 ps. Hold repair also may use the kit's delay cells, which cuts the hold buffers by a third at the same margin.
+     - Baseline record with the estimate and sign-off per mode and corner; sign-off ``slack`` +11.5 ps at FF and +31.9 ps at SS in both modes, and ``make check-flat-timing`` +11.5 ps hold (+46.9 ps setup).
+   * - P3
+     - minor
+     - The plan put the long spine buses on M7, which carries the decode and dispatch crossings and the straps.
+     - The buses run east to west on M4 and M6 and reach the tiles on M5; M7 stays out. An estimate from M4 to M6 for every net and keeping the bus nets to M4 to M6 were both tried and dropped (runs E3 and E5 of the run record): most nets are short and route on M2 and M3, and kept layers lengthened the routes.
+     - ``make pnr-top-bus-estimate`` on the candidate: the worst setup into each bus's tile pins on the platform's estimate, on an estimate from M4 to M6 and on the routes (run record, section Runs); sign-off ``routing`` passes.
+   * - P4
+     - minor
+     - Removing about 8,650 buffers, mostly not SLVT, raises the SLVT share of the remaining cells.
+     - The share is measured in each run. The baseline's repair buffers held 3,135 SLVT cells and the release's 369, and power recovery moved cells to higher thresholds, so the share fell.
+     - ``make check-vt`` in the release run: SLVT on 8.6% of the top's 33,533 placed cells and 7.0% of all 179,901 (limit 25%); baseline 11.4% and release 1.0 10.4% of the top's by the same count.
+   * - P5
+     - minor
+     - A recovery setting where the tile's build also reads it rebuilds a tile that differs from the 1.0 views.
+     - Every setting stands in ``flow/rename/config.mk``, in hooks that only the top's configuration names (``flow/rename/*.tcl``, ``tools/top_repair_settings.tcl``), and in the top's make targets. ``flow/post_cts.tcl``, the tile's configuration and hooks are those of release 1.0; ``flow/report_mode.tcl`` gained a summary line in its report only.
+     - The release run's tile sign-off figures equal those of release 1.0 (setup +40.9 ps, hold +11.4 ps, 4.317 mW, and its routed DEF, netlist, LEF and timing views byte for byte those of the 1.0 build).
