@@ -168,3 +168,78 @@ and the 1.0 top's eight views each as before, and the 1.1 top's as ``rename_free
 two SDC files (``make check-views-sdc-rename_free_readout-func`` and ``-shift``) were run on the ECO's database in
 the main build before the release and passed with no warning and the same 14 worst paths; they were not run
 again on this clone.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 03beca0. It builds the 1.1 function from ``rtl/`` and ``tb/``, with the top's repair recovered (run record of the release 1.2 recovery), and the same outline, pins, tiles and clock entry. ``make signoff THREADS=8`` was run on a fresh clone of it with an empty build folder under /var/cache, with the lock beside the clone. It took 85 minutes, and every step passed:
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 0
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile was built again from the release 1.0 RTL and scripts: its routed DEF, netlist, LEF and the three timing views are byte for byte those of the clean 1.0 build of commit 7b21b56, and its sign-off figures are 1.0's (+40.9 ps setup, +11.4 ps hold, 0.312% drop on VDD, 4.317 mW, 18,296 placed cells). The lock check passed at both levels.
+
+============================================= ======================== =========================
+Figure                                        Release 1.2              Release 1.1
+============================================= ======================== =========================
+repair buffers in the top                     7,992                    17,296 (1.0)
+placed cells, top                             33,533                   41,975
+placed cells, 8 tiles and top                 179,901                  188,343
+top's own power at the peak workload          17.15 mW                 about 20.8 mW
+power of the repair buffers                   4.28 mW                  9.86 mW (1.0)
+power at the peak workload, block             51.68 mW                 55.34 mW
+setup slack at SS, sign-off, both modes       +47.6 ps                 +40.8 ps
+hold slack at FF, sign-off, both modes        +11.5 ps                 +9.1 ps
+hold slack at SS, sign-off, both modes        +31.9 ps                 +28.2 ps
+flat timing, setup and hold, both levels      +46.9 ps, +11.5 ps       +40.7 ps, +9.1 ps
+insertion delay and skew, flat, SS            337.5 ps, 27.0 ps        328.2 ps, 30.6 ps
+skew, flat, FF                                24.3 ps                  21.9 ps
+SLVT share, top and placed total              8.6%, 7.0%               10.4%, 7.5%
+static drop, top, at workload power           0.877% VDD, 0.787% VSS   1.124% VDD, 0.962% VSS
+drop summed with the tile, 1.25 x peak        1.486% VDD, 1.307% VSS   1.795% VDD, 1.526% VSS
+scan shift                                    27 chains, 14,536 flops  27 chains, 14,536 flops
+============================================= ======================== =========================
+
+The repair buffers by step and class, with their power at the peak workload (``make pnr-buffer-classes`` on the release build):
+
+::
+
+   class                                    place  cts_setup  cts_hold  grt_hold  route_hold  total  slvt  power_uw
+   scan links                                  27         22       577       716         786   2128     2      91.5
+   scan enable                                 31          8         1         0           0     40     7       0.3
+   hold at the tile boundary                    0          0         1         3           0      4     0       0.2
+   hold at the ports                            0          0       926       488         242   1656     0     220.0
+   hold on spine register pairs                 0          0        46       207          20    273     0      30.0
+   decode port wires                           17         16         0         0           0     33     7      18.7
+   dispatch port wires                         13          5         0         0           0     18    15       0.5
+   retire, wakeup and flush port wires          1          2         0         0           0      3     0       2.5
+   APB and other port wires                     4          0         0         0           0      4     0       0.0
+   spine bus: map writes                      454        166         0         0           0    620   184    1022.6
+   spine bus: flag writes                     332         83         0         0           0    415   162     483.0
+   spine bus: wakeups                         808        188         0         0           0    996   523    1264.0
+   spine bus: restore                         357         82         0         0           0    439   110     239.6
+   spine bus: readout                          36          4         0         0           0     40    14       0.2
+   spine bus: lane operands                     1          5         0         0           0      6     0       4.1
+   spine bus: tile control                     19          3         0         0           0     22    10       0.5
+   retire frees and counts, retirement map    991        135         0         0           0   1126   120     875.4
+   other spine logic                          104         65         0         0           0    169    42      31.7
+   total                                     3195        784      1551      1414        1048   7992  1196    4284.9
+
+``signoff run --release`` of both levels was then run on the same databases, beside each other at four and six jobs: both gave SIGNOFF PASS with nothing raised, and each report says ``"release": true``.
+
+::
+
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not covered by the release bars on this kit: the DRC deck ran on its sample of windows, 36 of the tile's 49 and 101 of the top's 504.
+
+The first candidate, commit dc2ed00, passed both sign-offs and ``make checks`` in the same way, but the floorplan check failed on a 65-pin net of the top's scan enable tree at placement (its limit is 64 pins): without the crosstalk buffering, repair had left one net of the tree with 64 loads. The top's repair now keeps every net but the clocks at 63 loads (``TOP_MAX_FANOUT``), which is the only change of the build between the two commits (the others are run records and documents), and the record rows of ``runs/signoff.csv`` that dc2ed00 brought (the --record run of commit 1180dc7's layout) held within 2% for the release.
+
+``make views THREADS=4`` was then run in a second clone of 03beca0 with a copy of the release build, while the ``--release`` runs still read the first. It wrote the 16 hand-off files in 19 minutes, the tile's eight and the 1.2 top's eight (``rename.gds``, ``.lef``, ``.v``, ``.spef``, ``_slow.lib``, ``_fast.lib``, ``_func.sdc`` and ``_shift.sdc``). Its call of the top's clock ECO step gave a final DEF byte for byte that of the release build. ``make check-views-sdc`` on that clone loaded the four standalone constraint files with no warning, each timing the same worst paths as the project's constraints (4, 4, 14 and 14 paths).

@@ -40,3 +40,6 @@ recovery_e12_candidate,2026-12-20,1180dc7,rename,sign-off (--record of size plac
 ci_candidate_1_2,2026-12-20,dc2ed00,both,CI,,,,,,,.ci/run on a fresh clone of the first release 1.2 candidate with an empty HOME: make ci passes in 494 s beside its release run
 release_candidate_1_2,2026-12-21,dc2ed00,both,sign-off,41.5,0,10.9,,0,4917,make signoff of a fresh clone: rename_tile and rename SIGNOFF PASS (tile files byte for byte as 1.0) and make checks pass but the floorplan check fails on a 65-pin net of the top's scan enable tree at placement; 70 minutes; tile --release passes
 ci_release_1_2,2026-12-21,03beca0,both,CI,,,,,,,.ci/run on a fresh clone of the release 1.2 commit with an empty HOME: make ci passes in 608 s beside the release run
+release_signoff_1_2,2026-12-21,03beca0,both,sign-off,47.6,0,11.5,,0,,make signoff THREADS=8 of a fresh clone: rename_tile and rename SIGNOFF PASS; floorplan check and make checks pass (flat +46.90/+11.47 ps; insertion 337.5 ps skew 27.0 ps; SLVT 8.6%; summed drop 1.486%); 7992 repair buffers; top's own power 17.15 mW; 85 minutes
+release_runs_1_2,2026-12-21,03beca0,both,sign-off (--release),47.6,0,11.5,,0,,signoff run --release of both levels on the release run's databases: SIGNOFF PASS with nothing raised
+views_1_2,2026-12-21,03beca0,both,views,,,,,,,make views in a second clone on a copy of the release build: 16 hand-off files in 19 minutes; the top's final DEF as the release's; make check-views-sdc passes on all four files
