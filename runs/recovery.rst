@@ -103,7 +103,7 @@ Causes
 
 Reading the repair logs and the paths gave three causes, in order of size.
 
-Crosstalk buffering into and over the tiles. On global routes the flow's slew repair found 6,538 nets "into or over blocks that need sharper edges" (129 at placement) and added 5,263 buffers; setup repair then started from -363.9 ps and took 2,148 buffers out again. This is the layout tool's own buffering against crosstalk on nets into hardened blocks and over them, which no limit of the specification and no check of the sign-off asks for (the sign-off times coupling capacitance as grounded). It also drives the placement repair's 6,134 buffers (timing-driven global placement plans with the same cures) and most of the decode and dispatch port wires' buffers, whose wires cross the tile rows.
+Crosstalk buffering into and over the tiles. On global routes the flow's slew repair reported 6,538 nets into or over the tiles whose edges it sharpened against crosstalk (129 at placement) and added 5,263 buffers; setup repair then started from -363.9 ps and took 2,148 buffers out again. This is the layout tool's own buffering against crosstalk on nets into hardened blocks and over them, which no limit of the specification and no check of the sign-off asks for (the sign-off times coupling capacitance as grounded). It also drives the placement repair's 6,134 buffers (timing-driven global placement plans with the same cures) and most of the decode and dispatch port wires' buffers, whose wires cross the tile rows.
 
 Hold cells. Hold repair strung BUFx2 and BUFx4 cells, about 13 and 18 ps each at FF, because the platform bars every cell of fractional drive, the kit's delay cells HB1xp67 to HB4xp67 (about 12 to 34 ps at FF) among them. Port hold is large because the port budgets count from the mean clock arrival and registers at the east end of the spine clock up to 43 ps after it at FF: ``rt_dst_tag[13]`` into ``u_events.map_tag[13]`` needs 58 ps of data delay, the reference register clocking at 191.9 ps and the capture register at 235.1 ps.
 
