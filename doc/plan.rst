@@ -173,6 +173,37 @@ top, ``apb_pclk``            61     1      61
 
 Every chain is shorter than 700 flops. Clock gates with their test enable tied to ``scan_en`` gate the map entries, the free-list ring entries, the retirement map entries and the pipeline registers. The reset synchronizers' flops are not on a chain.
 
+Spare cells (release 1.3)
+-------------------------
+
+Both levels hold clusters of spare cells, so that a logic fix after the base layers are made can be built by changing metal and via layers alone. A cluster holds 21 cells and one tie-low cell (TIELOx1) whose net holds every spare input of the cluster. All are of regular threshold and of drives that the platform allows. Outputs are left open.
+
+=============== =================================================================================== ===========
+Level           Cluster contents (each ``_ASAP7_75t_R``)                                            Tied inputs
+=============== =================================================================================== ===========
+``rename_tile`` 4 INVx1, 2 NAND2x1, 2 NOR2x1, 2 AND2x2, 2 AO32x1, 2 AO221x1, AO332x1, OR3x1, OR4x1, 61
+                AND3x1, BUFx2, 2 SDFHx1
+``rename``      4 INVx1, 2 AND2x2, 2 NAND2x1, 2 NOR2x1, 2 AO32x1, AO221x1, AO332x1, OA211x2, OR2x2, 59
+                AO21x1, OA22x2, BUFx2, 2 SDFHx1
+=============== =================================================================================== ===========
+
+The mix follows the cells that synthesis uses most at each level (AO332, AO32, AND2, AO221, OR3 and OR4 in the tile; AND2, AO32, AO221, AO332, OR2 and AO21 in the top), with inverters, NAND2 and NOR2 added for general use. The tied inputs stay at 63 or fewer, since the floorplan check bounds every net at 64 pins. The spare flops are SDFHx1, the type that every register of the design is swapped to for scan. They are connected to ``clk`` ahead of the tree, so the tree builder puts them on an ungated leaf, and their data, scan input and scan enable are tied low. Apart from their clock pins no spare pin toggles.
+
+Clusters stand on a regular grid over the level's rows, each at the centre of its grid cell. The pitch follows from one rule: every register has a cluster within 25 um, in x plus y. A register at the corner of a grid cell is half a pitch away in each direction.
+
+=============== ================= ====== ============= ============== =========================
+Level           Rows              Grid   Pitch (um)    Worst distance Spares
+=============== ================= ====== ============= ============== =========================
+``rename_tile`` 62.64 x 62.64 um  4 x 3  15.66 x 20.88 18.27 um       264, about 1.4% of 18,300
+``rename``      279.18 x 50.22 um 12 x 2 23.27 x 25.11 24.19 um       528, about 1.6% of 33,500
+=============== ================= ====== ============= ============== =========================
+
+In the tile the rule alone allows a 3 by 3 grid (20.88 um), whose 198 spares are about 1.1% of the placed cells. The 4 by 3 grid brings the share into the middle of the range of 1% to 2%. In the top one row of clusters leaves 25.11 um across the rows alone, so two rows are needed, and two rows of 11 columns reach 25.25 um. Twelve columns place the first and last columns half a pitch (11.63 um) from the spine's ends, where the APB slave and the event registers stand, and every cluster lies inside the spine's rows, clear of the halos along the tiles.
+
+The flow creates the clusters after the scan chains are stitched, right after the first global placement. The detailed placer legalizes them with the rest, and they are then fixed in place, since the repair steps after the tree place cells again and once moved a whole cluster of the tile 16 um. The gates, the buffer, the tie cell and the tie nets are marked so that repair and buffer removal leave them alone. The spare flops stay unmarked, because a marked flop stops the tree builder. After detailed routing, and again after the top's ECO step, the flow counts the spares by name and checks that every spare flop is clocked and tied, and stops otherwise. Instance names begin with ``spare_`` and give the cluster as row and column (``spare_r1c02_NAND2x1_0``).
+
+The project's own checks that count scan flops or registers leave out only a spare flop whose data, scan input and scan enable are all on its cluster's tie net, and report it apart. A spare that a later ECO puts to use therefore joins those checks again. Placed-cell counts are of the design's cells, with the spares counted apart.
+
 Sizes
 -----
 

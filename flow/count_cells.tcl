@@ -7,6 +7,7 @@ proc cell_class { inst } {
   set name [$master getName]
   set inst_name [$inst getName]
   if { [$master isBlock] } { return macro }
+  if { [string match spare_* $inst_name] } { return spare }
   if { [string match TAPCELL* $name] } { return tap }
   if { [string match FILLER* $name] || [string match DECAP* $name] || [string match FILL* $name] } { return fill }
   if { [string match TIEHI* $name] || [string match TIELO* $name] } { return tie }
@@ -32,14 +33,14 @@ foreach inst [$block getInsts] {
 set placed 0
 set out [open $::env(COUNT_OUT) w]
 puts $out "class,cells,area_um2"
-foreach class {logic flop scan_flop tie port_buffer clock_tree repair tap fill macro} {
+foreach class {logic flop scan_flop tie port_buffer clock_tree repair spare tap fill macro} {
   set count [expr { [dict exists $counts $class] ? [dict get $counts $class] : 0 }]
   set area [expr { [dict exists $areas $class] ? [dict get $areas $class] : 0.0 }]
   puts $out [format "%s,%d,%.2f" $class $count $area]
-  if { $class ni {tap fill macro} } {
+  if { $class ni {spare tap fill macro} } {
     incr placed $count
   }
 }
 puts $out "placed,$placed,"
 close $out
-puts "placed cells without taps, fill and macros: $placed"
+puts "placed cells without spares, taps, fill and macros: $placed"

@@ -37,8 +37,18 @@ export POST_PDN_TCL = $(FLOW_DIR)/rename/post_pdn.tcl
 # placement
 export PLACE_DENSITY = 0.65
 export PRE_GLOBAL_PLACE_TCL = $(TOP_REPAIR_SETTINGS)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# spare cells for metal-only ECOs (release 1.3, doc/plan.rst "Spare cells"): two rows of 12 clusters over the spine's
+# rows, each from the cells that synthesis uses most in the top, tied low by one tie cell (59 inputs)
+export SPARE_GRID = 12 2
+export SPARE_MIX = INVx1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+	AO32x1_ASAP7_75t_R 2 AO221x1_ASAP7_75t_R 1 AO332x1_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 \
+	AO21x1_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CLOCK = clk
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # release 1.2 recovery (runs/recovery.rst), in tools/top_repair_settings.tcl, flow/rename/repair.tcl and
 # flow/rename/grt_repair.tcl; each can be set empty on make's command line to get the flow's own behaviour back

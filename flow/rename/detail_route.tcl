@@ -12,3 +12,6 @@ foreach obstruction [$block getObstructions] {
 if { [info exists ::env(TOP_ROUTED_HOLD_MARGIN)] && $::env(TOP_ROUTED_HOLD_MARGIN) ne "" } {
   source $::env(FLOW_DIR)/../tools/top_routed_repair.tcl
 }
+
+# every spare cell still there after routing
+source $::env(FLOW_DIR)/spare_check.tcl

@@ -61,4 +61,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# every spare cell still there after the ECO
+source $::env(FLOW_DIR)/spare_check.tcl
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

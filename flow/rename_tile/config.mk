@@ -29,8 +29,18 @@ export POST_PDN_TCL = $(FLOW_DIR)/rename_tile/pins.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rename_tile/place_padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# spare cells for metal-only ECOs (release 1.3, doc/plan.rst "Spare cells"): a 4 by 3 grid over the core, each cluster
+# from the cells that synthesis uses most in the tile, tied low by one tie cell (61 inputs)
+export SPARE_GRID = 4 3
+export SPARE_MIX = INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2 \
+	AO32x1_ASAP7_75t_R 2 AO221x1_ASAP7_75t_R 2 AO332x1_ASAP7_75t_R 1 OR3x1_ASAP7_75t_R 1 OR4x1_ASAP7_75t_R 1 \
+	AND3x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CLOCK = clk
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # the post-placement repair stage does not apply the platform's cell bars itself
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
@@ -49,5 +59,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# every spare cell still there after routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/spare_check.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,43 @@
+# every spare cell of the grid is still in the database after routing, and every spare flop is clocked and tied
+# (release 1.3): repair, buffer removal and the tree builder must have left them; stops the flow otherwise
+set block [ord::get_db_block]
+lassign $::env(SPARE_GRID) columns rows
+lassign $::env(SPARE_FLOP) flop_master flop_count
+set per_cluster [expr { 1 + $flop_count }]
+foreach {name count} $::env(SPARE_MIX) {
+  incr per_cluster $count
+}
+set expected [expr { $columns * $rows * $per_cluster }]
+set expected_flops [expr { $columns * $rows * $flop_count }]
+
+set found 0
+set flops 0
+set faults {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  incr found
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  incr flops
+  set cluster [lindex [split [$inst getName] _] 1]
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" || [$net getName] ne "spare_${cluster}_tie_lo" } {
+      lappend faults "[$inst getName]/$pin is not on spare_${cluster}_tie_lo"
+    }
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if { $clock == "NULL" || [$clock getSigType] ne "CLOCK" } {
+    lappend faults "[$inst getName]/CLK is on no clock net"
+  }
+}
+utl::info FLW 808 "spare check: $found spare cells of $expected, $flops spare flops of $expected_flops"
+foreach fault $faults {
+  utl::warn FLW 809 "spare check: $fault"
+}
+if { $found != $expected || $flops != $expected_flops || [llength $faults] > 0 } {
+  utl::error FLW 810 "spare check: spare cells missing or changed"
+}
