@@ -94,6 +94,8 @@ def run_session(args, mode, corner, inputs):
                 result[words[0]] = words[1]
             if words[0] == "insertion_max_ps" and len(words) > 2:
                 result["insertion_max_pin"] = words[2]
+            if words[0] == "unshifted" and len(words) > 2:
+                result["unshifted_register"] = words[2]
     return result, log
 
 
@@ -128,7 +130,7 @@ def main():
         for mode in args.modes:
             result, log = run_session(args, mode, corner, inputs)
             name = f"{mode}_{corner}"
-            if result is None or "hold_wns_ps" not in result:
+            if result is None or "unclocked" not in result:
                 failures.append(f"{name}: the timing session stopped, see {log}")
                 continue
             sessions[name] = result
@@ -139,6 +141,9 @@ def main():
                 failures.append(f"{name}: {int(result['tiles'])} tiles linked")
             if result["unclocked"]:
                 failures.append(f"{name}: {int(result['unclocked'])} registers without a clock")
+            if result["unshifted"]:
+                failures.append(f"{name}: {int(result['unshifted'])} scan registers whose scan enable does not follow scan_en, "
+                                f"such as {result['unshifted_register']}")
             if result["setup_wns_ps"] < 0:
                 failures.append(f"{name}: setup WNS {result['setup_wns_ps']:.2f} ps, TNS {result['setup_tns_ps']:.2f} ps")
             if result["hold_wns_ps"] < 0:
@@ -146,6 +151,9 @@ def main():
 
     for source in sources:
         print(f"  {source}")
+    spares = {int(s["spare_flops"]) for s in sessions.values()}
+    if spares:
+        print(f"  {', '.join(map(str, sorted(spares)))} spare flops left out, each tied on its cluster's tie net")
     with open(os.path.join(args.out, "clock.json"), "w") as stream:
         json.dump({"sources": sources, "sessions": sessions}, stream, indent=1)
 

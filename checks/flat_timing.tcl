@@ -30,12 +30,49 @@ puts $figures "setup_tns_ps [last_number {report_tns -max -digits 2}]"
 puts $figures "hold_wns_ps [last_number {report_worst_slack -min -digits 2}]"
 puts $figures "hold_tns_ps [last_number {report_tns -min -digits 2}]"
 
+# a spare flop with D, SI and SE all on its own cluster's tie net holds a constant, so it is counted apart
+proc tied_spare { cell } {
+  set name [get_full_name $cell]
+  set leaf [lindex [split $name /] end]
+  if { ![regexp {^spare_(r\d+c\d+)_} $leaf -> cluster] } {
+    return 0
+  }
+  set tie [join [lreplace [split $name /] end end spare_${cluster}_tie_lo] /]
+  foreach port {D SI SE} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name/$port]]
+    if { [llength $net] != 1 || [get_full_name $net] ne $tie } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# every other scan register loads as scan_en says, from its scan input in shift mode
+set scan_enable [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
+set spares 0
+set unshifted {}
+foreach cell [all_registers -cells] {
+  if { [tied_spare $cell] } {
+    incr spares
+    continue
+  }
+  set enable [get_pins -quiet [get_full_name $cell]/SE]
+  if { [llength $enable] && [sta::pin_sim_logic_value $enable] ne $scan_enable } {
+    lappend unshifted [get_full_name $cell]
+  }
+}
+puts $figures "spare_flops $spares"
+puts $figures "unshifted [llength $unshifted] [lrange $unshifted 0 2]"
+
 # clock arrival at every register of clk, late side
 set latest -1e30
 set earliest 1e30
 set unclocked {}
 set registers 0
 foreach pin [all_registers -clock_pins] {
+  if { [tied_spare [get_cells -of_objects $pin]] } {
+    continue
+  }
   set names [lmap clock [get_property $pin clocks] { get_name $clock }]
   if { ![llength $names] } {
     lappend unclocked [get_full_name $pin]

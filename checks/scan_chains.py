@@ -188,6 +188,15 @@ class Chains:
                 found.append(("port", port, int(port[9:-1]), inversions))
         return found
 
+    @staticmethod
+    def tied_spare(module, name):
+        """A spare flop with D, SI and SE all on its own cluster's tie net, which holds a constant and joins no chain."""
+        match = re.match(r"spare_(r\d+c\d+)_", name)
+        if not match:
+            return False
+        tie = module.root(f"spare_{match.group(1)}_tie_lo")
+        return all(module.pin_net.get((name, pin)) == tie for pin in ("D", "SI", "SE"))
+
     def trace(self, name):
         """Each chain of a module: its scan_out bit, flop count, inversions and the blocks it passes."""
         if name in self.traced:
@@ -241,8 +250,10 @@ class Chains:
                     chains[index] = None
                     break
         scan_flops = {name for cell, name, _ in module.instances if master_of(cell).startswith("SDFH")}
+        spares = {name for name in scan_flops if self.tied_spare(module, name)}
+        scan_flops -= spares
         result = {"chains": chains, "problems": problems, "scan_flops": len(scan_flops),
-                  "off_chain": sorted(scan_flops - on_chain)}
+                  "off_chain": sorted(scan_flops - on_chain), "spares": len(spares)}
         self.traced[name] = result
         return result
 
@@ -343,6 +354,7 @@ def judge(args):
     top = plan["modules"][plan["top"]]
     failures = list(top["problems"])
     for name, traced in plan["modules"].items():
+        print(f"{name}: {traced['spares']} spare flops left out, each tied on its cluster's tie net")
         if traced["off_chain"]:
             failures.append(f"{name}: {len(traced['off_chain'])} of {traced['scan_flops']} scan flops on no chain, "
                             f"such as {traced['off_chain'][0]}")

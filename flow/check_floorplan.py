@@ -181,7 +181,19 @@ def trace_chains(design, check, level, scan_in_names):
     return lengths
 
 
-def check_scan_enable(design, check, level):
+def tied_spares(design, level):
+    """Spare flops whose D, SI and SE all sit on the tie net of their own cluster; they join no chain."""
+    spares = set()
+    for name in design.components:
+        match = re.match(r"spare_(r\d+c\d+)_", name)
+        tie = f"spare_{match.group(1)}_tie_lo" if match else None
+        if tie and all(design.net_of.get((name, pin)) == tie for pin in ("D", "SI", "SE")):
+            spares.add(name)
+    print(f"{level}: {len(spares)} spare flops left out, each tied on its cluster's tie net")
+    return spares
+
+
+def check_scan_enable(design, check, level, spares):
     """scan_en must reach every SE pin over a buffer tree."""
     pin = design.pins.get("scan_en")
     if not pin:
@@ -206,7 +218,7 @@ def check_scan_enable(design, check, level):
                 elif term == "SE":
                     reached += 1
         level_nets = [net for net in following if net]
-    enabled = sum(1 for c in design.components.values() if c["master"].startswith(("SDFH", "ICG")))
+    enabled = sum(1 for n, c in design.components.items() if c["master"].startswith(("SDFH", "ICG")) and n not in spares)
     print(f"{level}: scan_en reaches {reached} of {enabled} scan flops and clock gates, widest net {widest} pins")
     check.expect(reached == enabled, f"{level}: scan_en reaches {reached} of {enabled} scan flops and clock gates")
     check.expect(widest <= SCAN_ENABLE_FANOUT, f"{level}: a scan_en net has {widest} pins, no tree below {SCAN_ENABLE_FANOUT}")
@@ -256,7 +268,8 @@ def check_tile(design, plan, check):
     scan_in = sorted((n for n in signals if n.startswith("scan_in[")), key=lambda n: int(n[8:-1]))
     lengths = trace_chains(design, check, "tile", scan_in)
     check.expect(len(lengths) == tile["chains"], f"tile: {len(lengths)} chains, the plan has {tile['chains']}")
-    flops = sum(1 for c in design.components.values() if c["master"].startswith("SDFH"))
+    spares = tied_spares(design, "tile")
+    flops = sum(1 for n, c in design.components.items() if c["master"].startswith("SDFH") and n not in spares)
     chained = sum(v for v in lengths.values() if v and v > 0)
     check.expect(chained == flops, f"tile: {chained} flops on chains, {flops} scan flops placed")
     for index, length in lengths.items():
@@ -265,7 +278,7 @@ def check_tile(design, plan, check):
                      f"tile: chain {index} has {length} flops, limit {plan['chain_limit']}")
     plain = [n for n, c in design.components.items() if re.match(r"DFFH", c["master"])]
     check.expect(not plain, f"tile: {len(plain)} flops without scan, such as {plain[:3]}")
-    check_scan_enable(design, check, "tile")
+    check_scan_enable(design, check, "tile", spares)
     check_pin_layers(design, plan, check, "tile", "rename_tile")
     check_vt_mix(design, check, "tile")
 
@@ -349,10 +362,11 @@ def check_top(design, plan, check):
     for index, length in sorted(own.items(), key=lambda item: int(item[0])):
         print(f"top: chain {index} has {length} flops")
         check.expect(0 < length <= plan["chain_limit"], f"top: chain {index} has {length} flops, limit {plan['chain_limit']}")
-    flops = sum(1 for c in cells.values() if c["master"].startswith("SDFH"))
+    spares = tied_spares(design, "top")
+    flops = sum(1 for n, c in cells.items() if c["master"].startswith("SDFH") and n not in spares)
     chained = sum(v for v in own.values() if v > 0)
     check.expect(chained == flops, f"top: {chained} flops on chains, {flops} scan flops placed")
-    check_scan_enable(design, check, "top")
+    check_scan_enable(design, check, "top", spares)
     check_pin_layers(design, plan, check, "top", "rename")
     check_vt_mix(design, check, "top")
 

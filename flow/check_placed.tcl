@@ -84,7 +84,62 @@ if { [llength $open] > 0 } {
   fault 976 "[llength $open] of $supply_pins supply pins are not on a fed supply net, such as [lrange $open 0 4]"
 }
 
+# scan enables: each reached from scan_en over buffers and inverters
+set reached {}
+set scan_port [$block findBTerm scan_en]
+set nets [expr { $scan_port == "NULL" ? {} : [list [$scan_port getNet]] }]
+while { [llength $nets] > 0 } {
+  set following {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if { $pin eq "SE" } {
+        dict set reached [[$iterm getInst] getName] 1
+      } elseif { $pin eq "A" && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master] } {
+        set output [[$iterm getInst] findITerm Y]
+        if { $output != "NULL" && [$output getNet] != "NULL" } {
+          lappend following [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $following
+}
+
+# a spare flop with D, SI and SE all on its own cluster's tie net holds a constant, so it is counted apart
+set spares 0
+set enabled 0
+set unreached {}
+foreach inst [$block getInsts] {
+  if { [$inst findITerm SE] == "NULL" } {
+    continue
+  }
+  set name [$inst getName]
+  if { [regexp {^spare_(r\d+c\d+)_} $name -> cluster] } {
+    set tied 0
+    foreach pin {D SI SE} {
+      set iterm [$inst findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getName] eq "spare_${cluster}_tie_lo" } {
+        incr tied
+      }
+    }
+    if { $tied == 3 } {
+      incr spares
+      continue
+    }
+  }
+  incr enabled
+  if { ![dict exists $reached $name] } {
+    lappend unreached $name
+  }
+}
+utl::info FLW 970 "$spares spare flops left out, each tied on its cluster's tie net"
+if { [llength $unreached] > 0 } {
+  fault 977 "[llength $unreached] of $enabled scan flops and clock gates have a scan enable that scan_en does not reach, such as [lrange $unreached 0 2]"
+}
+
 if { $faults > 0 } {
   utl::error FLW 979 "[$block getName]: $faults faults in the placed design"
 }
-utl::info FLW 978 "[$block getName]: constraints, placement, [llength $macros] macros and $supply_pins supply pins checked"
+utl::info FLW 978 "[$block getName]: constraints, placement, [llength $macros] macros, $supply_pins supply pins and $enabled scan enables checked"
