@@ -12,7 +12,8 @@ checks_results = build/pnr/$(1)/results/asap7/$(1)/$(if $(filter rename,$(1)),$(
 checks_latest = $(firstword $(wildcard $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_6_place_repair_timing 3_place,$(call checks_results,$(1))/$(stage).odb)))
 checks_view = $(CHECKS_VIEWS)/$(1)
 
-.PHONY: check-views check-scan check-reset-x check-flat-timing check-scan-fault check-reset-x-fault check-flat-timing-fault
+.PHONY: check-views check-scan check-reset-x check-flat-timing check-scan-fault check-reset-x-fault check-flat-timing-fault \
+	check-spare-fault-case check-scan-spare-fault check-flat-timing-spare-fault
 
 # netlist and DEF of each level's latest database, and the tile's floorplan
 define checks_write_view
@@ -104,3 +105,36 @@ check-flat-timing:
 check-flat-timing-fault:
 	@$(call checks_fault,$(PYTHON) checks/flat_timing.py $(CHECKS_FLAT_ARGS) --out $(CHECKS_BUILD)/flat_fault \
 		--func-sdc tests/cases/flat_timing_uncertainty.sdc --shift-sdc constraints/rename_shift.sdc --modes func --corners slow,flat timing)
+
+# the tile's latest database with one spare flop's D taken off its cluster's tie net, beside the top as it stands
+# the faulted spare is a register on no chain whose scan enable is tied, which both checks must then count
+CHECKS_SPARE_FAULT = $(CHECKS_BUILD)/spare_fault
+CHECKS_SPARE_FAULT_SOURCE = $(call checks_latest,rename_tile)
+CHECKS_SPARE_FAULT_DB = $(CHECKS_SPARE_FAULT)/pnr/rename_tile/results/asap7/rename_tile/base/$(notdir $(CHECKS_SPARE_FAULT_SOURCE))
+
+check-spare-fault-case:
+	@test -n "$(CHECKS_SPARE_FAULT_SOURCE)" || { echo "FAIL spare fault: no placed database of rename_tile"; exit 1; }
+	rm -rf $(CHECKS_SPARE_FAULT)
+	mkdir -p $(dir $(CHECKS_SPARE_FAULT_DB)) $(CHECKS_SPARE_FAULT)/signoff
+	CASE_DB=$(CHECKS_SPARE_FAULT_SOURCE) CASE_OUT=$(CHECKS_SPARE_FAULT_DB) $(CHECKS_LAYOUT) tests/cases/spare_flop_untied.tcl \
+		> $(CHECKS_SPARE_FAULT)/case.log 2>&1 || { tail $(CHECKS_SPARE_FAULT)/case.log; exit 1; }
+	VIEW_ODB=$(CHECKS_SPARE_FAULT_DB) VIEW_NETLIST=$(CHECKS_SPARE_FAULT)/layout.v $(CHECKS_LAYOUT) checks/write_views.tcl \
+		> $(CHECKS_SPARE_FAULT)/views.log 2>&1 || { tail $(CHECKS_SPARE_FAULT)/views.log; exit 1; }
+	ln -s $(abspath build/pnr/rename) $(CHECKS_SPARE_FAULT)/pnr/rename
+	ln -s $(abspath $(CHECKS_SIGNOFF)/$(CHECKS_TOP_SIGNOFF)) $(CHECKS_SPARE_FAULT)/signoff/$(CHECKS_TOP_SIGNOFF)
+	grep FLW-0998 $(CHECKS_SPARE_FAULT)/case.log
+
+check-scan-spare-fault: check-spare-fault-case
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_SPARE_FAULT)/cells.v $(CHECKS_SPARE_FAULT)/layout.v
+	$(PYTHON) checks/scan_chains.py prepare --top rename_tile --out $(CHECKS_SPARE_FAULT)/scan \
+		--source $(CHECKS_SPARE_FAULT_DB) $(CHECKS_SPARE_FAULT)/layout.v
+	@$(call checks_fault,($(call checks_scan_sim,$(CHECKS_SPARE_FAULT)/scan,$(CHECKS_SPARE_FAULT)/cells.v,$(CHECKS_SPARE_FAULT)/layout.v)) \
+		&& $(PYTHON) checks/scan_chains.py judge --top rename_tile --out $(CHECKS_SPARE_FAULT)/scan,scan shift: 1 faults)
+
+# one shift session, in which any fault besides the spare's changes the expected count
+# the faulted tile is timed on parasitics estimated from where its cells stand, so it needs its clock tree
+check-flat-timing-spare-fault: check-spare-fault-case
+	@$(call checks_fault,$(PYTHON) checks/flat_timing.py $(CHECKS_FLAT_ARGS) --out $(CHECKS_SPARE_FAULT)/flat \
+		--func-sdc constraints/rename_func.sdc --shift-sdc constraints/rename_shift.sdc --modes shift --corners slow \
+		--pnr $(CHECKS_SPARE_FAULT)/pnr --signoff $(CHECKS_SPARE_FAULT)/signoff --top-signoff $(CHECKS_TOP_SIGNOFF) \
+		--top-variant $(CHECKS_FLAT_TOP_VARIANT),flat timing: 1 faults)

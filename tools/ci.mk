@@ -9,7 +9,7 @@ ci_pnr = $(PNR_EXE) -exit -no_init -threads $(CI_THREADS)
 
 .PHONY: check-placed equivalence-placed check-cases views-abstract
 
-# constraints, placement, macros and supply pins of the placed tile, once for each mode's constraints
+# constraints, placement, macros, supply pins and scan enables of the placed tile, once for each mode's constraints
 ci_check_placed = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(1) CHECK_SDC="$(2)" $(ci_pnr) flow/check_placed.tcl > $(3) 2>&1
 
 check-placed:
@@ -69,6 +69,10 @@ check-cases:
 	@$(call case_fails,$(call ci_check_placed,$(CASE_DIR)/macro_off_core.odb,$(CASE_SDC),$(CASE_DIR)/macro_off_core.log),macro_off_core,FLW-0975,$(CASE_DIR)/clean.log)
 	@$(call case_copy,pin_off_edge,def)
 	@$(call case_fails,$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(CASE_DIR)/pin_off_edge.def > $(CASE_DIR)/pin_off_edge.log 2>&1,pin_off_edge,off the north edge,$(CASE_DIR)/clean_floorplan.log)
+	@$(call case_copy,spare_flop_untied,odb)
+	@$(call case_fails,$(call ci_check_placed,$(CASE_DIR)/spare_flop_untied.odb,$(CASE_SDC),$(CASE_DIR)/spare_flop_untied.log),spare_flop_untied,FLW-0977,$(CASE_DIR)/clean.log)
+	@$(call case_copy,spare_flop_untied,def)
+	@$(call case_fails,$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(CASE_DIR)/spare_flop_untied.def > $(CASE_DIR)/spare_flop_untied_floorplan.log 2>&1,spare_flop_untied_floorplan,scan flops placed,$(CASE_DIR)/clean_floorplan.log)
 
 # the top's LEF and Liberty, made as the tile's are, one session a corner
 CI_TOP_RESULTS = $(PNR_TOP_ECO)

@@ -159,6 +159,12 @@ pnr-images:
 	mkdir -p $(PNR_IMAGES)
 	$(call pnr_image,rename_tile,,M6,$(PNR_TILE_RESULTS))
 	$(call pnr_image,rename,$(PNR_TILE_RESULTS)/rename_tile.lef,M3,$(PNR_TOP_ECO))
+	IMAGE_DEF=$(PNR_TILE_RESULTS)/6_final.def IMAGE_LEFS= IMAGE_LAYERS= IMAGE_WIRES=0 IMAGE_WIDTH=900 \
+		IMAGE_PNG=$(PNR_BUILD)/rename_tile_cells.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(PNR_ROOT)/flow/images.tcl \
+		> $(PNR_BUILD)/rename_tile_spares_image.log 2>&1
+	$(PYTHON) $(PNR_ROOT)/flow/mark_spares.py $(PNR_BUILD)/rename_tile_cells.png --def $(PNR_TILE_RESULTS)/6_final.def \
+		--out $(PNR_BUILD)/rename_tile_spares.png
+	convert $(PNR_BUILD)/rename_tile_spares.png -resize 500x500 -colors 16 PNG8:$(PNR_IMAGES)/rename_tile_spares.png
 
 # global route estimate on the repaired placement, for congestion
 pnr_route = FLOORPLAN_TCL=$(PNR_FLOORPLAN)/floorplan.tcl ROUTE_ODB=$(call pnr_results,$(1))/3_6_place_repair_timing.odb \
