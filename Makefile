@@ -105,6 +105,49 @@ ir-maps-fault:
 repair-classes-fault:
 	@$(call checks_fault,$(PYTHON) flow/repair_classes.py --final tests/cases/repair_buffers_unknown_pin.tsv --stage place=tests/cases/repair_buffers_stage.names,repair classes: .*is on no bus)
 
+# spare cells of the routed levels: types, clusters, share of the placed cells and the reach of every register
+SPARE_TILE_DEF ?= $(call pnr_results,rename_tile)/6_final.def
+SPARE_TOP_DEF ?= $(PNR_TOP_ECO)/6_final.def
+SPARE_TILE_CLUSTERS = 12
+SPARE_TOP_CLUSTERS = 24
+SPARE_GROUPS = apb=u_apb. events=u_events.
+spare_report = $(PYTHON) flow/spare_report.py $(1) --lef $(CHECKS_CELL_LEFS) --clusters $(2)
+
+.PHONY: spare-report spare-report-fault
+
+spare-report:
+	status=0; \
+	$(call spare_report,$(SPARE_TILE_DEF),$(SPARE_TILE_CLUSTERS)) $(addprefix --absent ,$(SPARE_GROUPS)) || status=1; \
+	$(call spare_report,$(SPARE_TOP_DEF),$(SPARE_TOP_CLUSTERS)) $(addprefix --group ,$(SPARE_GROUPS)) || status=1; \
+	exit $$status
+
+# a register 40 um from both clusters of a small level
+spare-report-fault:
+	@$(call checks_fault,$(call spare_report,tests/cases/spare_register_far.def,2),spare report: .*farther than 25 um)
+
+# pins and outline of both levels against a release 1.2 build
+PINS_REFERENCE ?=
+PINS_TILE_LEF ?= $(call pnr_results,rename_tile)/rename_tile.lef
+PINS_TOP_DEF ?= $(PNR_TOP_ECO)/6_final.def
+compare_pins = $(PYTHON) flow/compare_pins.py $(1) $(2)
+
+.PHONY: compare-pins compare-pins-fault
+
+compare-pins:
+	@test -n "$(PINS_REFERENCE)" || { echo "FAIL pin comparison: PINS_REFERENCE is empty, set it to the folder of a release 1.2 build"; exit 1; }
+	status=0; \
+	$(call compare_pins,$(PINS_REFERENCE)/pnr/rename_tile/results/asap7/rename_tile/base/rename_tile.lef,$(PINS_TILE_LEF)) || status=1; \
+	$(call compare_pins,$(PINS_REFERENCE)/pnr/rename/results/asap7/rename/eco/6_final.def,$(PINS_TOP_DEF)) || status=1; \
+	exit $$status
+
+# one tile pin and one top pin moved by a few tracks
+compare-pins-fault:
+	@$(call checks_fault,$(call compare_pins,tests/cases/pins_reference.lef,tests/cases/pins_clk_moved.lef),pin comparison: .*difference)
+	@$(call checks_fault,$(call compare_pins,tests/cases/pins_reference.def,tests/cases/pins_pready_moved.def),pin comparison: .*difference)
+
+CHECKS_FAULTS += spare-report-fault compare-pins-fault
+CHECKS_ALL += spare-report
+
 # hand-off views
 VIEWS = build/views
 
@@ -116,6 +159,7 @@ define view_level
 	cp $(call view_results,$(1))/$(1).lef $(call view_results,$(1))/$(1)_slow.lib $(call view_results,$(1))/$(1)_fast.lib $(VIEWS)/
 	cp $(call view_results,$(1))/6_final.v $(VIEWS)/$(1).v
 	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
+	$(PYTHON) flow/spare_report.py $(call view_results,$(1))/6_final.def --csv $(VIEWS)/$(1)_spares.csv
 endef
 
 views: pnr-all

@@ -20,4 +20,8 @@ if { !$wires } {
   lappend options -display_option {Nets/Signal false}
   lappend options -display_option {Nets/Clock false}
 }
-save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)
+# exactly the die, so that marks can be drawn on the picture from the DEF's coordinates
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr { double($value) / $units } }]
+save_image -area $area -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)
