@@ -1,3 +1,6 @@
+# spare flops onto the built tree
+source $::env(FLOW_DIR)/spare_leaf.tcl
+
 # port budgets count from the mean clock arrival, which only the built tree gives
 set ::clock_tree_built 1
 source $::env(REPAIR_SDC_FILE)

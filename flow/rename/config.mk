@@ -84,6 +84,9 @@ export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max
 	-buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
 	-root_buf BUFx16f_ASAP7_75t_SL
 
+# spare flops join the tree once it is built
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+
 # repair after the tree, against budgets that count from the built tree's mean arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_flow.sdc

@@ -3,6 +3,9 @@
 source $::env(FLOW_DIR)/rename/repair.tcl
 source $::env(TOP_REPAIR_SETTINGS)
 
+# spare flops onto the built tree
+source $::env(FLOW_DIR)/spare_leaf.tcl
+
 # port budgets count from the mean clock arrival, which only the built tree gives
 set ::clock_tree_built 1
 source $::env(REPAIR_SDC_FILE)

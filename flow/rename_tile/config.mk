@@ -50,6 +50,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max_slew 50 \
 	-buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx12f_ASAP7_75t_L
 
+# spare flops join the tree once it is built
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+
 # repair after the tree, against budgets that count from the built tree's mean arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_tile_flow.sdc
