@@ -1,4 +1,5 @@
-# every spare cell of the grid is still in the database after routing, and every spare flop is clocked and tied
+# every spare cell of the grid is still in the database after routing, and every spare flop is tied and shares a leaf
+# with the level's own registers
 # (release 1.3): repair, buffer removal and the tree builder must have left them; stops the flow otherwise
 set block [ord::get_db_block]
 lassign $::env(SPARE_GRID) columns rows
@@ -30,8 +31,17 @@ foreach inst [$block getInsts] {
     }
   }
   set clock [[$inst findITerm CLK] getNet]
-  if { $clock == "NULL" || [$clock getSigType] ne "CLOCK" } {
-    lappend faults "[$inst getName]/CLK is on no clock net"
+  set neighbours 0
+  if { $clock != "NULL" } {
+    foreach iterm [$clock getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] && ![$master isBlock] && ![string match spare_* [[$iterm getInst] getName]] } {
+        incr neighbours
+      }
+    }
+  }
+  if { $neighbours == 0 } {
+    lappend faults "[$inst getName]/CLK is on no leaf that clocks the level's own registers"
   }
 }
 utl::info FLW 808 "spare check: $found spare cells of $expected, $flops spare flops of $expected_flops"

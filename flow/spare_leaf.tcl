@@ -1,4 +1,5 @@
-# each spare flop onto the leaf net of the built tree, with no clock gate ahead of it, that has a pin nearest to the flop
+# each spare flop onto the leaf net of the built tree, with no clock gate ahead of it, that has a pin nearest to the flop;
+# a leaf must clock the level's own registers, since the nets to the tiles' clock pins arrive about 150 ps early
 set block [ord::get_db_block]
 set root [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 
@@ -15,7 +16,7 @@ while { [llength $nets] > 0 } {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+      if { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
         incr registers
       } elseif { [regexp {^(BUF|INV|CKINV|CKBUF)} [$master getName]] } {
         foreach output [[$iterm getInst] getITerms] {
