@@ -107,6 +107,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
 # extraction read the worst hold above the sign-off on a candidate without this step (6.9 against 5.4 ps), rounded up
 export TOP_ROUTED_HOLD_MARGIN ?= 7
 
+# ECO on the routed top: hold delay cells on setup paths below 30 ps at the slow corner go to SLVT where their
+# endpoint keeps 20 ps of hold at the fast corner (release 1.3, runs/spares.rst)
+export TOP_ECO_SETUP_TARGET ?= 30
+export TOP_ECO_HOLD_KEEP ?= 20
+
 # M8 and M9 carry no resistance in the platform, which stops the supply analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rename/layer_rc.tcl
 

@@ -43,6 +43,35 @@ foreach tile [get_cells -filter "ref_name == rename_tile" *] {
     [get_full_name $driver] $master $best $before [get_property $pin arrival_max_rise]]
 }
 
+# hold delay cells on the worst setup paths
+# hold repair for the fast corner can leave delay cells on a path that setup then needs. On a path below the setup
+# target at the slow corner each such cell goes to SLVT, which keeps its outline and pins and so every wire, as long as
+# the path's endpoint keeps the hold slack given at the fast corner
+if { [info exists ::env(TOP_ECO_SETUP_TARGET)] && $::env(TOP_ECO_SETUP_TARGET) ne "" } {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+                      -slack_max $::env(TOP_ECO_SETUP_TARGET)] {
+    set endpoint [$path_end pin]
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if { ![regexp {^HB\w+_ASAP7_75t_R$} $master] } {
+        continue
+      }
+      set before [get_property $endpoint slack_max]
+      replace_cell $cell [regsub {_R$} $master _SL]
+      if { [get_property $endpoint slack_min] < $::env(TOP_ECO_HOLD_KEEP) } {
+        replace_cell $cell $master
+        continue
+      }
+      incr swapped
+      utl::info FLW 982 [format "%s: %s to SLVT, %s setup %.1f to %.1f ps, hold %.1f ps" [get_full_name $cell] $master \
+        [get_full_name $endpoint] $before [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+    }
+  }
+  utl::info FLW 983 "$swapped delay cells on setup paths below $::env(TOP_ECO_SETUP_TARGET) ps moved to SLVT"
+}
+
 report_clock_skew -setup -scenes slow -digits 1
 report_checks -path_delay max -scenes slow -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 5 -digits 1
