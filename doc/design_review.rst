@@ -295,3 +295,38 @@ The release 1.2 section of the plan (power and area recovery of the top, on the 
      - A recovery setting where the tile's build also reads it rebuilds a tile that differs from the 1.0 views.
      - Every setting stands in ``flow/rename/config.mk``, in hooks that only the top's configuration names (``flow/rename/*.tcl``, ``tools/top_repair_settings.tcl``), and in the top's make targets. ``flow/post_cts.tcl``, the tile's configuration and hooks are those of release 1.0; ``flow/report_mode.tcl`` gained a summary line in its report only.
      - The release run's tile sign-off figures equal those of release 1.0 (setup +40.9 ps, hold +11.4 ps, 4.317 mW, and its routed DEF, netlist, LEF and timing views byte for byte those of the 1.0 build).
+
+Review of release 1.3
+---------------------
+
+The release 1.3 section of the plan (spare cells for metal-only ECOs, on the 1.2 function) was reviewed from the requirements and the plan, and raised rows S1 to S4. Each row's test or run is below; the figures are those of the last full release run, of commit 63f77a7 (runs/release.rst, section Release 1.3), whose build equals the development build of the run record of the release 1.3 spare cells file for file. The ECO step of commit 644c392 changes two delay cells of the top and none of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - serious
+     - The plan marked every spare so that the tree builder leaves it alone, spare flops included; a marked flop stops the tree builder, so neither level gets past the clock tree stage, and CI, which stops at placement, does not see it.
+     - Only the spare gates, buffer, tie cell and tie nets are marked. The spare flops stay unmarked and are clocked from an ungated leaf. After the first builds they are also kept off the tree builder's sinks and joined, once the tree is built, to the nearest ungated leaf that clocks the level's own registers, since as sinks they drew ten more leaf buffers into the tile, and the nets to the tiles' clock pins arrive about 150 ps early (run record of the release 1.3 spare cells, sections Tile power and Clock of the top's spare flops). The flow counts the spares by name after routing and after the top's ECO step, and stops on a missing or untied spare flop or one whose leaf clocks none of the level's registers.
+     - Both levels went through the clock tree and routing with the spares in. The flow's counts after routing: 264 of 264 spares and 24 of 24 spare flops in the tile, 528 of 528 and 48 of 48 in the top, each flop on a leaf with the level's own registers, with data, scan input and scan enable tied. The same check stopped on 11 spare flops of the first release candidate's top.
+   * - S2
+     - serious
+     - Spare scan flops with tied pins, kept off the chains, fail four of the project's own checks: the floorplan check, the placed-design check, the scan-chain check and flat timing. Leaving spares out by name alone would also drop a spare that a later ECO puts to use.
+     - The four checks leave out only an instance named ``spare_`` whose data, scan input and scan enable are all on its cluster's tie net, and report those apart. The placed-design check and flat timing, which the spares did not break, gained a test of every other scan enable, so that a spare put to use fails them too (the verification document, section Own checks).
+     - On the release build the floorplan check leaves out 24 spare flops in the tile and 48 in the top, the scan-chain check likewise, flat timing 240, and the placed-design check 24 in CI; all pass. On the tile with one spare flop's data moved onto logic (``tests/cases/spare_flop_untied.tcl``) each fails: ``make check-cases`` (placed-design and floorplan checks) in CI, ``make check-scan-spare-fault`` and ``make check-flat-timing-spare-fault`` in ``make check-faults``.
+   * - S3
+     - minor
+     - The 25 um rule alone gives a 3 by 3 grid in the tile, 9 clusters of about twenty cells, 0.98% to 1.08% of the tile's placed cells, at or below the 1% floor; the stated 1.5% needs 12 or 13.
+     - The grid is given for each level: 4 by 3 in the tile and two rows of 12 in the top (implementation plan, section Spare cells).
+     - ``make spare-report``: tile 264 spares in 12 clusters, 1.45% of 18,265 placed cells, worst register 17.78 um from a cluster; top 528 in 24 clusters, 1.61% of 32,750, worst 24.12 um.
+   * - S4
+     - minor
+     - The plan asked that the units with the most control logic not stand on the grid's edge, but APB and the event registers stand at the spine's two ends, which are the edge of any grid over the spine.
+     - The first and last cluster columns lie half a pitch (11.63 um) from the spine's ends.
+     - ``make spare-report`` of the top: the 63 APB registers at most 23.50 um from a cluster, the 491 event registers at most 23.32 um.

@@ -89,7 +89,7 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from the signed-off databases into ``build/views/``. Since release 1.2 the top's views carry the 1.1 function (section Releases 1.1 and 1.2).
+``make views`` writes the views of both levels from the signed-off databases into ``build/views/``. Since release 1.2 the top's views carry the 1.1 function (section Releases 1.1 to 1.3).
 
 ============================== =========================================================================
 File                           Contents
@@ -102,12 +102,13 @@ File                           Contents
 ``rename_func.sdc``            functional mode, standalone
 ``rename_shift.sdc``           shift mode, standalone
 ``rename_tile.*``              the same views of the tile
+``*_spares.csv``               since release 1.3: each level's spare cells (instance, cell, place, orientation)
 ============================== =========================================================================
 
 The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have those values written out as a reference pin for each clock and mode, propagate the clocks themselves, and need nothing but OpenSTA. They load with no warning and time the same worst paths as the project's constraints at both corners (run record Standalone mode constraints for the hand-off views). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.
 
-Releases 1.1 and 1.2
---------------------
+Releases 1.1 to 1.3
+-------------------
 
 Release 1.1 adds one software-visible register, FREE, which returns the free counts of the integer, vector and flags lists at ``0x2200`` + 4 *c* (interface specification, section APB registers). A FREE read behaves as a map read, with the same wait states and the same outcomes around each reset (section Resets above). A release 1.0 block answers every FREE read with ``apb_pslverr``, so software can tell the two releases apart with one read.
 
@@ -116,3 +117,5 @@ Release 1.1 added the register by a functional ECO on the routed top of release 
 Release 1.2 builds the same function from its sources, and ``make views`` writes one top, ``rename.*``, with that function. The tile's views are those of release 1.0. The port budgets, the clock and reset rules, the operating envelope and the test description above hold for all three releases.
 
 What release 1.2 changes for the chip: nothing at the pins, their order or their layers, the outline, the bumps or the clock entry. The top's layout is new: it was built again with fewer repair buffers (run record of the release 1.2 recovery), so the top's GDS, LEF obstructions, netlist, parasitics and timing views are new files, and a chip that used the 1.1 views takes the 1.2 set whole. The top's own power at the peak workload is 17.15 mW (1.1: about 20.8 mW), so the block's total is 51.68 mW, and the static drop and the figures of the tables above are those of the release record's section Release 1.2. The layout tool's buffering against crosstalk into and over the tiles is off in 1.2; crosstalk is neither specified nor analysed by the sign-off, and by the tool's own model the worst setup path reads 59 ps worse than in a top built with it (-180.8 against -121.8 ps) (run record, section Crosstalk). A chip-level crosstalk analysis should include the top's spine buses.
+
+Release 1.3 adds spare cells for metal-only ECOs to both levels, with the 1.2 function (implementation plan, section Spare cells). What it changes for the chip: nothing at the pins, their order or their layers, the outlines, the bumps or the clock entry; every pin of the tile's LEF and of the top's DEF, with both outlines, was compared with the release 1.2 build and none moved. Both levels' layouts are new, so the tile's views are new for the first time since release 1.0, and a chip that used the 1.2 views takes the 1.3 set whole. ``make views`` also writes ``rename_tile_spares.csv`` and ``rename_spares.csv``, one row a spare cell with its instance, cell, place and orientation, from the routed layouts. A later fix made from these cells changes metal and via layers only, so every instance, cell, place and orientation of the 1.3 base layers must stay as released. The figures here are those of the last full release run, of commit 63f77a7, whose top lacks only the ECO step of the release candidate (two delay cells in SLVT). The spares draw leakage and the spare flops' clock pins only: the tile's power at the peak workload is 4.351 mW (1.2: 4.317 mW), the top's own 17.15 mW (17.15 mW), and the block's 51.96 mW (51.68 mW). The static drop and the other figures of 1.3 are those of the release record's section Release 1.3. Crosstalk stays open as for 1.2.

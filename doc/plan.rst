@@ -187,7 +187,7 @@ Level           Cluster contents (each ``_ASAP7_75t_R``)                        
                 AO21x1, OA22x2, BUFx2, 2 SDFHx1
 =============== =================================================================================== ===========
 
-The mix follows the cells that synthesis uses most at each level (AO332, AO32, AND2, AO221, OR3 and OR4 in the tile; AND2, AO32, AO221, AO332, OR2 and AO21 in the top), with inverters, NAND2 and NOR2 added for general use. The tied inputs stay at 63 or fewer, since the floorplan check bounds every net at 64 pins. The spare flops are SDFHx1, the type that every register of the design is swapped to for scan. They are connected to ``clk`` ahead of the tree, so the tree builder puts them on an ungated leaf, and their data, scan input and scan enable are tied low. Apart from their clock pins no spare pin toggles.
+The mix follows the cells that synthesis uses most at each level (AO332, AO32, AND2, AO221, OR3 and OR4 in the tile; AND2, AO32, AO221, AO332, OR2 and AO21 in the top), with inverters, NAND2 and NOR2 added for general use. The tied inputs stay at 63 or fewer, since the floorplan check bounds every net at 64 pins. The spare flops are SDFHx1, the type that every register of the design is swapped to for scan. Their data, scan input and scan enable are tied low. They are kept off the tree builder's sinks, and once the tree is built each joins the leaf net of ``clk`` with the nearest pin among those that no clock gate lies ahead of. As sinks of the tree builder they drew ten more leaf buffers into the tile, whose clock power then rose by 31 uW (run record of the release 1.3 spare cells). Apart from their clock pins no spare pin toggles.
 
 Clusters stand on a regular grid over the level's rows, each at the centre of its grid cell. The pitch follows from one rule: every register has a cluster within 25 um, in x plus y. A register at the corner of a grid cell is half a pitch away in each direction.
 

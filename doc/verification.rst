@@ -76,3 +76,7 @@ Release 1.1 ran the same checks on its ECO's database by ``make checks-free-read
 Release 1.2 adds the table of the top's repair buffers by step and class (``make pnr-buffer-classes``, ``flow/repair_buffers.tcl`` and ``flow/repair_classes.py``), which stops on a row that it cannot classify; ``make repair-classes-fault`` shows it failing on a table with a tile pin that no bus names, and ``make check-faults`` runs that case with the others. The flow's estimate in both modes (``make pnr-top-estimate``), the spine buses' estimate against the routes (``make pnr-top-bus-estimate``) and the timing with the layout tool's crosstalk terms (``make pnr-top-crosstalk``) are reports for the run record, not checks.
 
 Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.
+
+Release 1.3 adds spare cells to both levels (implementation plan, section Spare cells). The four own checks that count scan flops or registers leave out only a spare flop whose data, scan input and scan enable all lie on its cluster's tie net, and print those on a line of their own: the floorplan and scan check, the placed-design check, the scan-chain check and flat timing. The placed-design check now also follows ``scan_en`` through buffers and inverters to every scan enable, and flat timing checks that every other register's scan enable holds the value of ``scan_en`` in each mode, so that a spare put to use fails both. The fault case ``tests/cases/spare_flop_untied.tcl`` puts one spare flop's data on a spare inverter that follows a working flop, and each of the four checks fails on it: the placed-design and floorplan checks in ``make check-cases`` (CI), the scan-chain and flat timing checks in ``make check-scan-spare-fault`` and ``make check-flat-timing-spare-fault`` (``make check-faults``).
+
+``make spare-report`` gives each level's spares by cell, the clusters, their share of the placed cells and the worst distance from a register to its nearest cluster, with the APB and event registers apart, and fails outside the plan's bounds. ``make compare-pins`` compares every pin of the tile's LEF and of the top's DEF, with the outlines, against a reference build named by ``PINS_REFERENCE``. ``make spare-report-fault`` and ``make compare-pins-fault`` show both failing on small inputs in ``tests/cases``. ``make checks`` runs the spare report, and the pin comparison is run by hand against the previous release (runs/release.rst, section Release 1.3).

@@ -29,3 +29,19 @@ VSS  0.264% col 3  0.961%        1.225%        1.531%
 ==== ============= ============= ============= =====================
 
 ``make check-ir`` sums the tile's whole sign-off run (column 2) with the top's. For VSS that leaves out 0.006 points of column 3, which does not change the worst rail.
+
+Release 1.3
+-----------
+
+The tile of release 1.3 holds spare cells and was rebuilt, so the four columns were run again on the release build of commit 63f77a7, whose tile equals that of the release commit file for file (``make tile-ir-columns``, at the tile's own workload power of 4.35 mW):
+
+====== ================== ==================
+Column VDD worst drop     VSS worst drop
+====== ================== ==================
+0      2.36 mV, 0.338%    1.98 mV, 0.283%
+1      2.22 mV, 0.318%    1.78 mV, 0.255%
+2      2.41 mV, 0.344%    1.97 mV, 0.281%
+3      2.41 mV, 0.344%    2.01 mV, 0.287%
+====== ================== ==================
+
+As in release 1.0, column 2 gives the worst VDD drop and column 3 the worst VSS drop, 0.005 points above column 2. The worst cells are the port buffers ``input109`` (VDD) and ``input60`` (VSS) at the tile's spine edge near (19.9, 62.5) in every column. Summed with the top's drop at 1.25 times the workload power, column 3's VSS adds 0.007 points to ``make check-ir``'s figure, which does not change the worst rail.
