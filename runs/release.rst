@@ -243,3 +243,108 @@ Not covered by the release bars on this kit: the DRC deck ran on its sample of w
 The first candidate, commit dc2ed00, passed both sign-offs and ``make checks`` in the same way, but the floorplan check failed on a 65-pin net of the top's scan enable tree at placement (its limit is 64 pins): without the crosstalk buffering, repair had left one net of the tree with 64 loads. The top's repair now keeps every net but the clocks at 63 loads (``TOP_MAX_FANOUT``), which is the only change of the build between the two commits (the others are run records and documents), and the record rows of ``runs/signoff.csv`` that dc2ed00 brought (the --record run of commit 1180dc7's layout) held within 2% for the release.
 
 ``make views THREADS=4`` was then run in a second clone of 03beca0 with a copy of the release build, while the ``--release`` runs still read the first. It wrote the 16 hand-off files in 19 minutes, the tile's eight and the 1.2 top's eight (``rename.gds``, ``.lef``, ``.v``, ``.spef``, ``_slow.lib``, ``_fast.lib``, ``_func.sdc`` and ``_shift.sdc``). Its call of the top's clock ECO step gave a final DEF byte for byte that of the release build. ``make check-views-sdc`` on that clone loaded the four standalone constraint files with no warning, each timing the same worst paths as the project's constraints (4, 4, 14 and 14 paths).
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both levels (run record of the release 1.3 spare cells) with the 1.2 function, RTL and testbench, and the same outlines, pins and clock entry. It is not yet made. The last full release run is that of commit 63f77a7: ``make signoff THREADS=8`` on a fresh clone with an empty build folder under /var/cache, with the lock beside the clone. It took 84 minutes, and every step passed:
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 0
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================================= ======================= =======================
+Figure                                        Release 1.3             Release 1.2
+============================================= ======================= =======================
+spare cells, tile                             264 in 12 clusters      none
+spare cells, top                              528 in 24 clusters      none
+spare share of the placed cells, tile, top    1.45%, 1.61%            none
+worst register to cluster, tile, top          17.78 um, 24.12 um      none
+worst APB and event register to cluster       23.50 um, 23.32 um      none
+repair buffers in the top                     7,311                   7,992
+placed cells, tile, without spares            18,265                  18,296
+placed cells, top, without spares             32,750                  33,533
+placed cells, 8 tiles and top, without spares 178,870                 179,901
+tile power at the peak workload               4.351 mW                4.317 mW
+top's own power at the peak workload          17.15 mW                17.15 mW
+power at the peak workload, block             51.96 mW                51.68 mW
+setup slack at SS, tile, top                  +42.2 ps, +20.8 ps      +40.9 ps, +47.6 ps
+hold slack at FF, tile, top, both modes       +11.0 ps, +8.3 ps       +11.4 ps, +11.5 ps
+hold slack at SS, tile, top, both modes       +34.9 ps, +22.0 ps      +29.6 ps, +31.9 ps
+flat timing, setup and hold, both levels      +18.1 ps, +8.3 ps       +46.9 ps, +11.5 ps
+insertion delay and skew, flat, SS            348.8 ps, 38.8 ps       337.5 ps, 27.0 ps
+skew, flat, FF                                30.2 ps                 24.3 ps
+SLVT share, tile, top and placed total        6.9%, 4.1%, 6.4%        6.7%, 8.6%, 7.0%
+static drop, tile, at workload power          0.344% VDD, 0.281% VSS  0.312% VDD, 0.258% VSS
+static drop, top, at workload power           0.876% VDD, 0.876% VSS  0.877% VDD, 0.787% VSS
+drop summed with the tile, 1.25 x peak        1.525% VDD, 1.446% VSS  1.486% VDD, 1.307% VSS
+scan shift                                    27 chains, 14,536 flops 27 chains, 14,536 flops
+============================================= ======================= =======================
+
+Both levels were rebuilt from the release 1.2 RTL and testbench, which the lock check passed at both levels. The spare cells are those of the implementation plan (section Spare cells), and ``make spare-report`` in ``make checks`` gave:
+
+::
+
+   PASS spare report: rename_tile, 264 spares in 12 clusters, share 1.45%, worst reach 17.78 um
+   PASS spare report: rename, 528 spares in 24 clusters, share 1.61%, worst reach 24.12 um
+     worst of 63 apb registers (u_apb.*): 23.50 um, u_apb.pready_q$_SDFF_PP0_ to r1c01
+     worst of 491 events registers (u_events.*): 23.32 um, u_events.map_tag[45]$_DFF_P_ to r0c11
+
+The four own checks that count scan flops reported the spares apart: the floorplan check 24 spare flops in the tile and 48 in the top, the scan-chain check 24 and 48, and flat timing 240 (eight tiles and the top). Flat setup slack is +18.1 ps, 1.9 ps short of the release's target of +20 ps, on the path from ``dec_valid`` to ``u_ingress.credits[0]`` (runs/final_reports.rst). That target is the only one missed, and it stands in signoff/pending. The top's worst clock slew, 59.3 ps at TT against the limit of 60, is at a spare flop's clock pin.
+
+``make compare-pins`` compared the release build with the release 1.2 build of commit 03beca0: every one of the tile's 516 LEF pins with its outline, and every one of the top's 1,879 DEF pins with the die area, and none moved. The clock port ``clk`` is among them.
+
+::
+
+   516 pins compared (516 in the reference, 516 here), outline SIZE 63.72 BY 63.72
+   PASS pin comparison: 516 pins and the outline of rename_tile.lef as in the reference
+   1879 pins compared (1879 in the reference, 1879 here), outline UNITS 1000 DIEAREA ( 0 0 ) ( 279180 178740 )
+   PASS pin comparison: 1879 pins and the outline of 6_final.def as in the reference
+
+The repair buffers by step and class, with their power at the peak workload (``make pnr-buffer-classes`` on the release build):
+
+::
+
+   class                                    place  cts_setup  cts_hold  grt_hold  total  slvt  power_uw
+   scan links                                  33         10       497       651   1191     0      60.8
+   scan enable                                264         10         1         4    279    25       1.0
+   hold at the tile boundary                    0          0         0         3      3     0       0.1
+   hold at the ports                            0          0       941       984   1925     0     281.1
+   hold on spine register pairs                 0          0        34       156    190     1      18.8
+   decode port wires                           32         10         0         0     42     7      23.6
+   dispatch port wires                         11          3         0         0     14     5       0.2
+   retire, wakeup and flush port wires          2          1         0         0      3     0       2.7
+   APB and other port wires                     6          0         0         0      6     0       0.3
+   spine bus: map writes                      438        180         0         0    618    28    1051.5
+   spine bus: flag writes                     313         95         0         0    408    16     466.1
+   spine bus: wakeups                         888        146         0         0   1034    37    1276.8
+   spine bus: restore                         355         95         0         0    450    42     229.6
+   spine bus: readout                          32         11         0         0     43     2       0.1
+   spine bus: lane operands                     1          0         0         0      1     0       0.3
+   spine bus: tile control                      8          3         0         0     11     2       0.1
+   retire frees and counts, retirement map    772        139         0         0    911    20     804.1
+   other spine logic                          101         81         0         0    182    23      27.7
+   total                                     3256        784      1473      1798   7311   208    4244.8
+
+``signoff run --release`` of the tile passed on that build (SIGNOFF PASS, 28 passed). The top's run was stopped before its end, when the flat setup miss had been found.
+
+Two candidates came before. Commit 0c99bf2 passed both sign-offs, the floorplan check and ``make checks`` in 83 minutes (flat +34.1 ps setup, +8.3 ps hold), but 11 of the top's spare flops sat on the nets to the tiles' clock pins, about 150 ps ahead of the top's registers (run record of the release 1.3 spare cells, section Clock of the top's spare flops). Commit 63f77a7 fixed that and missed the flat setup target.
+
+Commit 644c392 adds the ECO step that moves hold delay cells on setup paths below 30 ps to SLVT (run record, section Flat setup slack). Its release run was started on a fresh clone and had not ended when this record was written. On a development build whose tile and top equal that commit's layout up to the ECO stage, with the ECO stage of 644c392 run on it:
+
+========================================= ============================
+Figure (development build of 644c392)     Value
+========================================= ============================
+delay cells moved to SLVT                 2 (``hold13922``, ``hold14673``)
+setup slack at SS, top sign-off           +33.6 ps (63f77a7: +20.8 ps)
+hold slack at FF and SS, top sign-off     +8.3 ps, +22.0 ps (unchanged)
+flat timing, setup and hold               +28.7 ps, +8.3 ps (63f77a7: +18.1 ps, +8.3 ps)
+``signoff run --release`` of the top      not a verdict: every check passed but ``levels`` and ``record``, which failed because the tile's report in that folder came from another build (its GDS differs in time stamps) and the tiles' power was then left out
+========================================= ============================
+
+The flat figures are those of ``make check-flat-timing`` on the sign-off's extraction of that build's top (its ``--release`` run) and of the tile of 63f77a7, which equals the tile of 644c392.

@@ -43,3 +43,16 @@ ci_release_1_2,2026-12-21,03beca0,both,CI,,,,,,,.ci/run on a fresh clone of the 
 release_signoff_1_2,2026-12-21,03beca0,both,sign-off,47.6,0,11.5,,0,,make signoff THREADS=8 of a fresh clone: rename_tile and rename SIGNOFF PASS; floorplan check and make checks pass (flat +46.90/+11.47 ps; insertion 337.5 ps skew 27.0 ps; SLVT 8.6%; summed drop 1.486%); 7992 repair buffers; top's own power 17.15 mW; 85 minutes
 release_runs_1_2,2026-12-21,03beca0,both,sign-off (--release),47.6,0,11.5,,0,,signoff run --release of both levels on the release run's databases: SIGNOFF PASS with nothing raised
 views_1_2,2026-12-21,03beca0,both,views,,,,,,,make views in a second clone on a copy of the release build: 16 hand-off files in 19 minutes; the top's final DEF as the release's; make check-views-sdc passes on all four files
+spares_first_build,2026-12-21,39e441e-,both,route,,,,,,,spares created after global placement and legalized: both levels through the tree and routing (264 of 264 and 528 of 528 counted after routing); make spare-report failed on the routed tile (4 registers over 25 um) because the repair after the tree placed the spares again and moved cluster r0c03 16 um
+spares_fixed_tile,2026-12-21,39e441e,rename_tile,sign-off,50.2,0,11.8,,0,2288,spares fixed in place after legalization; whole sign-off failed only record: power 4.4044 mW against 4.3168 (target 4.38) with ten more leaf buffers for the spare flops as tree sinks
+spares_leaf_tile,2026-12-21,0c99bf2,rename_tile,sign-off (power),,,,,,,spare flops off the tree builder's sinks and joined to the nearest ungated leaf after the tree: 101 tree buffers as in 1.2; power-only sign-off 4.3514 mW
+ci_release_1_3,2026-12-21,0c99bf2,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME beside the release run: make ci passes in 657 s (check-cases with the untied spare flop cases)
+release_candidate_1_3,2026-12-21,0c99bf2,both,sign-off,32.7,0,11.0,,0,,make signoff THREADS=8 of a fresh clone: both levels SIGNOFF PASS and floorplan check and make checks pass in 83 minutes (tile 4.351 mW; top +32.7/+11.1 ps; flat +34.08/+8.27 ps); not released: 11 of the top's spare flops on the nets to the tiles' clock pins (sign-off clock skew figure 148.6 ps)
+views_1_3_candidate,2026-12-21,0c99bf2,both,views,,,,,,,make views of the first candidate on a copy of its build: 18 files with the two spare lists; make check-views-sdc passes; superseded
+ci_release_1_3_final,2026-12-21,63f77a7,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME beside the release run: make ci passes in 701 s
+views_1_3,2026-12-21,63f77a7,both,views,,,,,,,make views THREADS=8 in a second clone on a copy of the development build (the release build file for file): 18 hand-off files with rename_tile_spares.csv and rename_spares.csv; make check-views-sdc passes on all four files
+release_signoff_1_3,2026-12-21,63f77a7,both,sign-off,18.1,0,8.3,,0,,make signoff THREADS=8 of a fresh clone: rename_tile and rename SIGNOFF PASS; floorplan check and make checks pass in 84 minutes; tile +42.2/+11.0 ps 4.351 mW; top +20.8/+8.3 ps; flat +18.14/+8.33 ps (setup target +20 missed); 7311 repair buffers; top's own power 17.15 mW; spares 264 and 528
+tile_ir_columns_1_3,2026-12-21,63f77a7,rename_tile,sign-off (ir),,,,,,,signoff --only ir at each tile column on the release build (make tile-ir-columns)
+eco_setup_dev_1_3,2026-12-21,644c392,rename,sign-off (slack; flat),33.6,0,8.3,,,,ECO stage of 644c392 on the development build (the 63f77a7 layout up to the ECO): 2 hold delay cells to SLVT; sign-off slack +33.6/+8.3 ps; flat on the sign-off extraction +28.68/+8.33 ps
+release_top_dev_644c392,2026-12-21,644c392,rename,sign-off (--release),33.6,0,8.3,,0,,signoff run --release of the top on the development build of 644c392: every check passed but levels and record (tile report copied from the 63f77a7 build whose tile GDS differs in time stamps; tiles' power then left out); not a verdict
+release_signoff_644c392,2026-12-21,644c392,both,sign-off,,,,,,,make signoff THREADS=8 of a fresh clone of the ECO commit: started 07:58; tile SIGNOFF PASS; not ended when the work landed
