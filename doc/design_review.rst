@@ -299,7 +299,7 @@ The release 1.2 section of the plan (power and area recovery of the top, on the 
 Review of release 1.3
 ---------------------
 
-The release 1.3 section of the plan (spare cells for metal-only ECOs, on the 1.2 function) was reviewed from the requirements and the plan, and raised rows S1 to S4. Each row's test or run is below; the figures are those of the last full release run, of commit 63f77a7 (runs/release.rst, section Release 1.3), whose build equals the development build of the run record of the release 1.3 spare cells file for file. The ECO step of commit 644c392 changes two delay cells of the top and none of these figures.
+The release 1.3 section of the plan (spare cells for metal-only ECOs, on the 1.2 function) was reviewed from the requirements and the plan, and raised rows S1 to S4. Each row's test or run is below; the figures are those of the release runs of commits 63f77a7 and 644c392 (runs/release.rst, section Release 1.3), which differ only in two delay cells of the top and give the same figures for these rows.
 
 .. list-table::
    :header-rows: 1

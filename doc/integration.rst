@@ -118,4 +118,4 @@ Release 1.2 builds the same function from its sources, and ``make views`` writes
 
 What release 1.2 changes for the chip: nothing at the pins, their order or their layers, the outline, the bumps or the clock entry. The top's layout is new: it was built again with fewer repair buffers (run record of the release 1.2 recovery), so the top's GDS, LEF obstructions, netlist, parasitics and timing views are new files, and a chip that used the 1.1 views takes the 1.2 set whole. The top's own power at the peak workload is 17.15 mW (1.1: about 20.8 mW), so the block's total is 51.68 mW, and the static drop and the figures of the tables above are those of the release record's section Release 1.2. The layout tool's buffering against crosstalk into and over the tiles is off in 1.2; crosstalk is neither specified nor analysed by the sign-off, and by the tool's own model the worst setup path reads 59 ps worse than in a top built with it (-180.8 against -121.8 ps) (run record, section Crosstalk). A chip-level crosstalk analysis should include the top's spine buses.
 
-Release 1.3 adds spare cells for metal-only ECOs to both levels, with the 1.2 function (implementation plan, section Spare cells). What it changes for the chip: nothing at the pins, their order or their layers, the outlines, the bumps or the clock entry; every pin of the tile's LEF and of the top's DEF, with both outlines, was compared with the release 1.2 build and none moved. Both levels' layouts are new, so the tile's views are new for the first time since release 1.0, and a chip that used the 1.2 views takes the 1.3 set whole. ``make views`` also writes ``rename_tile_spares.csv`` and ``rename_spares.csv``, one row a spare cell with its instance, cell, place and orientation, from the routed layouts. A later fix made from these cells changes metal and via layers only, so every instance, cell, place and orientation of the 1.3 base layers must stay as released. The figures here are those of the last full release run, of commit 63f77a7, whose top lacks only the ECO step of the release candidate (two delay cells in SLVT). The spares draw leakage and the spare flops' clock pins only: the tile's power at the peak workload is 4.351 mW (1.2: 4.317 mW), the top's own 17.15 mW (17.15 mW), and the block's 51.96 mW (51.68 mW). The static drop and the other figures of 1.3 are those of the release record's section Release 1.3. Crosstalk stays open as for 1.2.
+Release 1.3 adds spare cells for metal-only ECOs to both levels, with the 1.2 function (implementation plan, section Spare cells). What it changes for the chip: nothing at the pins, their order or their layers, the outlines, the bumps or the clock entry; every pin of the tile's LEF and of the top's DEF, with both outlines, was compared with the release 1.2 build and none moved. Both levels' layouts are new, so the tile's views are new for the first time since release 1.0, and a chip that used the 1.2 views takes the 1.3 set whole. ``make views`` also writes ``rename_tile_spares.csv`` and ``rename_spares.csv``, one row a spare cell with its instance, cell, place and orientation, from the routed layouts. A later fix made from these cells changes metal and via layers only, so every instance, cell, place and orientation of the 1.3 base layers must stay as released. The figures here are those of the release run of commit 644c392. The spares draw leakage and the spare flops' clock pins only: the tile's power at the peak workload is 4.351 mW (1.2: 4.317 mW), the top's own 17.15 mW (17.15 mW), and the block's 51.96 mW (51.68 mW). The static drop and the other figures of 1.3 are those of the release record's section Release 1.3. Crosstalk stays open as for 1.2.

@@ -247,7 +247,7 @@ The first candidate, commit dc2ed00, passed both sign-offs and ``make checks`` i
 Release 1.3
 -----------
 
-Release 1.3 adds spare cells to both levels (run record of the release 1.3 spare cells) with the 1.2 function, RTL and testbench, and the same outlines, pins and clock entry. It is not yet made. The last full release run is that of commit 63f77a7: ``make signoff THREADS=8`` on a fresh clone with an empty build folder under /var/cache, with the lock beside the clone. It took 84 minutes, and every step passed:
+Release 1.3 is commit 644c392 (its release run is at the end of this section). It adds spare cells to both levels (run record of the release 1.3 spare cells) with the 1.2 function, RTL and testbench, and the same outlines, pins and clock entry. The candidate before it, commit 63f77a7, had a full release run: ``make signoff THREADS=8`` on a fresh clone with an empty build folder under /var/cache, with the lock beside the clone. It took 84 minutes, and every step passed:
 
 ::
 
@@ -295,7 +295,7 @@ Both levels were rebuilt from the release 1.2 RTL and testbench, which the lock 
      worst of 63 apb registers (u_apb.*): 23.50 um, u_apb.pready_q$_SDFF_PP0_ to r1c01
      worst of 491 events registers (u_events.*): 23.32 um, u_events.map_tag[45]$_DFF_P_ to r0c11
 
-The four own checks that count scan flops reported the spares apart: the floorplan check 24 spare flops in the tile and 48 in the top, the scan-chain check 24 and 48, and flat timing 240 (eight tiles and the top). Flat setup slack is +18.1 ps, 1.9 ps short of the release's target of +20 ps, on the path from ``dec_valid`` to ``u_ingress.credits[0]`` (runs/final_reports.rst). That target is the only one missed, and it stands in signoff/pending. The top's worst clock slew, 59.3 ps at TT against the limit of 60, is at a spare flop's clock pin.
+The four own checks that count scan flops reported the spares apart: the floorplan check 24 spare flops in the tile and 48 in the top, the scan-chain check 24 and 48, and flat timing 240 (eight tiles and the top). Flat setup slack is +18.1 ps, 1.9 ps short of the release's target of +20 ps, on the path from ``dec_valid`` to ``u_ingress.credits[0]`` (runs/final_reports.rst). That target was the only one missed. The top's worst clock slew, 59.3 ps at TT against the limit of 60, is at a spare flop's clock pin.
 
 ``make compare-pins`` compared the release build with the release 1.2 build of commit 03beca0: every one of the tile's 516 LEF pins with its outline, and every one of the top's 1,879 DEF pins with the die area, and none moved. The clock port ``clk`` is among them.
 
@@ -335,7 +335,7 @@ The repair buffers by step and class, with their power at the peak workload (``m
 
 Two candidates came before. Commit 0c99bf2 passed both sign-offs, the floorplan check and ``make checks`` in 83 minutes (flat +34.1 ps setup, +8.3 ps hold), but 11 of the top's spare flops sat on the nets to the tiles' clock pins, about 150 ps ahead of the top's registers (run record of the release 1.3 spare cells, section Clock of the top's spare flops). Commit 63f77a7 fixed that and missed the flat setup target.
 
-Commit 644c392 adds the ECO step that moves hold delay cells on setup paths below 30 ps to SLVT (run record, section Flat setup slack). Its release run was started on a fresh clone and had not ended when this record was written. On a development build whose tile and top equal that commit's layout up to the ECO stage, with the ECO stage of 644c392 run on it:
+Commit 644c392 adds the ECO step that moves hold delay cells on setup paths below 30 ps to SLVT (run record, section Flat setup slack). Before its release run ended, it was measured on a development build whose tile and top equal that commit's layout up to the ECO stage, with the ECO stage of 644c392 run on it:
 
 ========================================= ============================
 Figure (development build of 644c392)     Value
@@ -348,3 +348,21 @@ flat timing, setup and hold               +28.7 ps, +8.3 ps (63f77a7: +18.1 ps, 
 ========================================= ============================
 
 The flat figures are those of ``make check-flat-timing`` on the sign-off's extraction of that build's top (its ``--release`` run) and of the tile of 63f77a7, which equals the tile of 644c392.
+
+The release run of 644c392 (``make signoff THREADS=8`` on a fresh clone with an empty build folder) took 87 minutes, beside the development runs above, and every step passed:
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 0
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat timing: worst setup slack 28.68 ps and hold slack 8.33 ps in 4 sessions
+   PASS clock tree: insertion 348.8 ps (limit 600), skew 38.8 ps (limit 100) ...
+   PASS IR drop: 1.525% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
+   PASS spare report: rename_tile, 264 spares in 12 clusters, share 1.45%, worst reach 17.78 um
+   PASS spare report: rename, 528 spares in 24 clusters, share 1.61%, worst reach 24.12 um
+
+Its routed tile and top equal those of the development build file for file (final DEFs compared). The top's sign-off gave +33.6 ps of setup at SS, +8.3 ps of hold at FF and +22.0 ps at SS, and 51.96 mW for the block at the peak workload, so the top's own power is 17.15 mW. Every other figure of the table above is unchanged from the 63f77a7 run, and the flat setup target is met. ``signoff run --release`` of the top on this build was not run in this session.

@@ -55,4 +55,4 @@ release_signoff_1_3,2026-12-21,63f77a7,both,sign-off,18.1,0,8.3,,0,,make signoff
 tile_ir_columns_1_3,2026-12-21,63f77a7,rename_tile,sign-off (ir),,,,,,,signoff --only ir at each tile column on the release build (make tile-ir-columns)
 eco_setup_dev_1_3,2026-12-21,644c392,rename,sign-off (slack; flat),33.6,0,8.3,,,,ECO stage of 644c392 on the development build (the 63f77a7 layout up to the ECO): 2 hold delay cells to SLVT; sign-off slack +33.6/+8.3 ps; flat on the sign-off extraction +28.68/+8.33 ps
 release_top_dev_644c392,2026-12-21,644c392,rename,sign-off (--release),33.6,0,8.3,,0,,signoff run --release of the top on the development build of 644c392: every check passed but levels and record (tile report copied from the 63f77a7 build whose tile GDS differs in time stamps; tiles' power then left out); not a verdict
-release_signoff_644c392,2026-12-21,644c392,both,sign-off,,,,,,,make signoff THREADS=8 of a fresh clone of the ECO commit: started 07:58; tile SIGNOFF PASS; not ended when the work landed
+release_signoff_644c392,2026-12-21,644c392,both,sign-off,28.7,0,8.3,,0,,release run: make signoff THREADS=8 of a fresh clone: rename_tile and rename SIGNOFF PASS; floorplan check and make checks pass in 87 minutes; top +33.6/+8.3 ps; flat +28.68/+8.33 ps; block 51.96 mW; --release of the top not run
