@@ -1,7 +1,7 @@
 Final timing and drop reports
 =============================
 
-These lines are taken from the reports of the clean ``make signoff`` of commit 63f77a7, the last full release run of release 1.3 (runs/release.rst, section Release 1.3): the sign-off runs of ``rename_tile`` and ``rename`` and the project's flat timing of both levels. Slacks are in ns as the sign-off command prints them. The slow corner is SS with maximum RC and the fast corner FF with minimum RC, each timed in a session of its own, with a 5% derate, 30 ps of setup and 10 ps of hold uncertainty.
+These lines are taken from the reports of the clean ``make signoff`` of commit 644c392, the release run of release 1.3 (runs/release.rst, section Release 1.3): the sign-off runs of ``rename_tile`` and ``rename`` and the project's flat timing of both levels. Slacks are in ns as the sign-off command prints them. The slow corner is SS with maximum RC and the fast corner FF with minimum RC, each timed in a session of its own, with a 5% derate, 30 ps of setup and 10 ps of hold uncertainty.
 
 Worst paths, tile
 -----------------
@@ -26,7 +26,7 @@ The top is timed with the tiles' Liberty views, so paths inside a tile are not i
 
 ::
 
-   setup/func/SS          0.020784  dec_valid to u_ingress.credits[0]$_SDFF_PP0_/D
+   setup/func/SS          0.033621  u_events.map_flags_write[0]$_SDFF_PP0_/QN to u_flags_free_list.free_count[8]$_SDFF_PP0_/D
    output_setup/func/SS   0.10937   u_reset.stages[0]$_DFF_P_/QN to dsp_pred_cond[10]
    hold/func/SS           0.021991  u_events.dst_class_q[2]$_DFF_P_/QN to u_int_free_list.g_bank[5].g_row[8].stored_tag[7]$_SDFF_PP0_/SI
    setup/func/FF          0.29793   rt_dst_class[0] to u_events.vec_retire_count[1]$_SDFF_PP0_/D
@@ -45,7 +45,7 @@ Both levels' netlists and the sign-off's own extraction of each, every tile by i
 
 ::
 
-   func_slow   max  18.14  dec_valid -> u_ingress.credits[0]$_SDFF_PP0_
+   func_slow   max  28.68  dec_valid -> u_ingress.err_credit$_SDFF_PP0_
    func_slow   min  22.04  u_events.dst_class_q[2]$_DFF_P_ -> u_int_free_list.g_bank[5].g_row[8].stored_tag[7]$_SDFF_PP0_
    func_fast   max 282.67  u_events.flush_q$_SDFF_PP0_ -> dsp_pred_cond[10]
    func_fast   min   8.33  u_events.map_flags_write[2]$_SDFF_PP0_ -> u_events.map_flags_write[0]$_SDFF_PP0_
@@ -54,7 +54,7 @@ Both levels' netlists and the sign-off's own extraction of each, every tile by i
    shift_fast  max 918.32  u_reset.stages[2]$_DFF_P_ -> u_apb.u_core_reset_sync.stages[0]$_DFF_P_
    shift_fast  min   8.33  u_events.map_flags_write[2]$_SDFF_PP0_ -> u_events.map_flags_write[0]$_SDFF_PP0_
 
-Every flat session timed the registers of both levels with none unclocked, the 240 tied spare flops left out, and the worst flat paths are the top's own. The worst setup path, from the ``dec_valid`` port budget through an adder chain and two hold delay cells (HB1xp67, 61 ps at SS) that hold repair placed for the fast corner, misses the release 1.3 target of +20 ps by 1.9 ps. The ECO of commit 644c392 moves those two cells to SLVT, and on a development build of it the path is no longer the worst, with flat setup at +28.7 ps (README, section Status).
+Every flat session timed the registers of both levels with none unclocked, the 240 tied spare flops left out, and the worst flat paths are the top's own. The worst setup path runs from the ``dec_valid`` port budget to the ingress credit error flag. In the release run of the candidate before, commit 63f77a7, the worst was +18.14 ps, from ``dec_valid`` to ``u_ingress.credits[0]`` through two hold delay cells (HB1xp67, 61 ps at SS), and missed the release 1.3 target of +20 ps; the top's ECO stage of 644c392 moved those two cells to SLVT (run record of the release 1.3 spare cells, section Flat setup slack).
 
 Port budgets
 ------------

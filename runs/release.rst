@@ -306,7 +306,7 @@ The four own checks that count scan flops reported the spares apart: the floorpl
    1879 pins compared (1879 in the reference, 1879 here), outline UNITS 1000 DIEAREA ( 0 0 ) ( 279180 178740 )
    PASS pin comparison: 1879 pins and the outline of 6_final.def as in the reference
 
-The repair buffers by step and class, with their power at the peak workload (``make pnr-buffer-classes`` on the release build):
+The repair buffers by step and class, with their power at the peak workload (``make pnr-buffer-classes`` on the release build of 644c392; on that of 63f77a7 the same but for the two delay cells, which were RVT there: 208 SLVT, 4244.8 uW):
 
 ::
 
@@ -315,7 +315,7 @@ The repair buffers by step and class, with their power at the peak workload (``m
    scan enable                                264         10         1         4    279    25       1.0
    hold at the tile boundary                    0          0         0         3      3     0       0.1
    hold at the ports                            0          0       941       984   1925     0     281.1
-   hold on spine register pairs                 0          0        34       156    190     1      18.8
+   hold on spine register pairs                 0          0        34       156    190     3      18.8
    decode port wires                           32         10         0         0     42     7      23.6
    dispatch port wires                         11          3         0         0     14     5       0.2
    retire, wakeup and flush port wires          2          1         0         0      3     0       2.7
@@ -329,9 +329,9 @@ The repair buffers by step and class, with their power at the peak workload (``m
    spine bus: tile control                      8          3         0         0     11     2       0.1
    retire frees and counts, retirement map    772        139         0         0    911    20     804.1
    other spine logic                          101         81         0         0    182    23      27.7
-   total                                     3256        784      1473      1798   7311   208    4244.8
+   total                                     3256        784      1473      1798   7311   210    4244.9
 
-``signoff run --release`` of the tile passed on that build (SIGNOFF PASS, 28 passed). The top's run was stopped before its end, when the flat setup miss had been found.
+``signoff run --release`` of the tile passed on the 63f77a7 build (SIGNOFF PASS, 28 passed). The top's run was stopped before its end, when the flat setup miss had been found.
 
 Two candidates came before. Commit 0c99bf2 passed both sign-offs, the floorplan check and ``make checks`` in 83 minutes (flat +34.1 ps setup, +8.3 ps hold), but 11 of the top's spare flops sat on the nets to the tiles' clock pins, about 150 ps ahead of the top's registers (run record of the release 1.3 spare cells, section Clock of the top's spare flops). Commit 63f77a7 fixed that and missed the flat setup target.
 
@@ -365,4 +365,15 @@ The release run of 644c392 (``make signoff THREADS=8`` on a fresh clone with an 
    PASS spare report: rename_tile, 264 spares in 12 clusters, share 1.45%, worst reach 17.78 um
    PASS spare report: rename, 528 spares in 24 clusters, share 1.61%, worst reach 24.12 um
 
-Its routed tile and top equal those of the development build file for file (final DEFs compared). The top's sign-off gave +33.6 ps of setup at SS, +8.3 ps of hold at FF and +22.0 ps at SS, and 51.96 mW for the block at the peak workload, so the top's own power is 17.15 mW. Every other figure of the table above is unchanged from the 63f77a7 run, and the flat setup target is met. ``signoff run --release`` of the top on this build was not run in this session.
+Its routed tile and top equal those of the development build file for file (final DEFs compared). The top's sign-off gave +33.6 ps of setup at SS, +8.3 ps of hold at FF and +22.0 ps at SS, and 51.96 mW for the block at the peak workload, so the top's own power is 17.15 mW. Every other figure of the table above is unchanged from the 63f77a7 run, and the flat setup target is met.
+
+``signoff run --release -j 8`` was then run on that build for both levels, one after the other, each into a folder of its own (``build/signoff/rename_tile.release`` and ``build/signoff/rename.release``). Both passed with nothing raised, and each report says ``"release": true``; the tile's took 22 minutes and the top's 45:
+
+::
+
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make views THREADS=6`` was run in a second clone at 644c392 on a copy of that build, and wrote the 18 hand-off files in 16 minutes. The tile's views and both spare lists equal those of the 63f77a7 views (the tile's GDS apart from its time stamps); the top's netlist differs from 63f77a7's in the two delay cells of the ECO stage. ``make check-views-sdc`` passed on all four standalone mode constraints. ``make pnr-images`` and ``make ir-maps`` on the release build drew the committed pictures and drop maps again: the drop maps byte for byte, the three layout pictures with every pixel the same (ImageMagick ``compare -metric AE`` gave 0), as drawn before from the 63f77a7 build.
+
+The table of repair buffers has no column for hold repair on the detailed routes, which in release 1.2 added 1,048 buffers. That step repairs only below its margin of 7 ps (``TOP_ROUTED_HOLD_MARGIN``); on the routed top of 1.3 its own extraction read the worst hold at +8.07 ps and setup at +15.9 ps, and it added no buffer (the flow's detailed-route log of the release build). Hold repair on global routes added 1,798 buffers, against 1,414 in 1.2.

@@ -56,3 +56,5 @@ tile_ir_columns_1_3,2026-12-21,63f77a7,rename_tile,sign-off (ir),,,,,,,signoff -
 eco_setup_dev_1_3,2026-12-21,644c392,rename,sign-off (slack; flat),33.6,0,8.3,,,,ECO stage of 644c392 on the development build (the 63f77a7 layout up to the ECO): 2 hold delay cells to SLVT; sign-off slack +33.6/+8.3 ps; flat on the sign-off extraction +28.68/+8.33 ps
 release_top_dev_644c392,2026-12-21,644c392,rename,sign-off (--release),33.6,0,8.3,,0,,signoff run --release of the top on the development build of 644c392: every check passed but levels and record (tile report copied from the 63f77a7 build whose tile GDS differs in time stamps; tiles' power then left out); not a verdict
 release_signoff_644c392,2026-12-21,644c392,both,sign-off,28.7,0,8.3,,0,,release run: make signoff THREADS=8 of a fresh clone: rename_tile and rename SIGNOFF PASS; floorplan check and make checks pass in 87 minutes; top +33.6/+8.3 ps; flat +28.68/+8.33 ps; block 51.96 mW; --release of the top not run
+release_runs_644c392,2026-12-21,644c392,both,sign-off (--release),33.6,0,8.3,,0,,signoff run --release -j 8 of both levels one after the other on the release run's build (out folders rename_tile.release and rename.release): rename_tile SIGNOFF PASS (28 passed) in 22 minutes; rename SIGNOFF PASS (30 passed) in 45 minutes; both reports say release true
+views_644c392,2026-12-21,644c392,both,views,,,,,,,make views THREADS=6 in a second clone at 644c392 on a copy of the release build: 18 hand-off files in 16 minutes; tile views and both spare lists equal those of 63f77a7 (GDS apart by time stamps); the top's netlist differs in the two delay cells of the ECO stage; make check-views-sdc passes on all four files
