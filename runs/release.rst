@@ -376,4 +376,6 @@ Its routed tile and top equal those of the development build file for file (fina
 
 ``make views THREADS=6`` was run in a second clone at 644c392 on a copy of that build, and wrote the 18 hand-off files in 16 minutes. The tile's views and both spare lists equal those of the 63f77a7 views (the tile's GDS apart from its time stamps); the top's netlist differs from 63f77a7's in the two delay cells of the ECO stage. ``make check-views-sdc`` passed on all four standalone mode constraints. ``make pnr-images`` and ``make ir-maps`` on the release build drew the committed pictures and drop maps again: the drop maps byte for byte, the three layout pictures with every pixel the same (ImageMagick ``compare -metric AE`` gave 0), as drawn before from the 63f77a7 build.
 
+The record rows of ``runs/signoff.csv``, against which the sign-off's ``record`` check holds later runs, were then written from that build (``signoff run --only size,placement,routing,power,slack --record`` of both levels): they now carry the 1.3 release figures, where the tile's had been those of release 1.0 and the top's those of the 1.2 candidate 1180dc7.
+
 The table of repair buffers has no column for hold repair on the detailed routes, which in release 1.2 added 1,048 buffers. That step repairs only below its margin of 7 ps (``TOP_ROUTED_HOLD_MARGIN``); on the routed top of 1.3 its own extraction read the worst hold at +8.07 ps and setup at +15.9 ps, and it added no buffer (the flow's detailed-route log of the release build). Hold repair on global routes added 1,798 buffers, against 1,414 in 1.2.

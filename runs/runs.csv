@@ -58,3 +58,4 @@ release_top_dev_644c392,2026-12-21,644c392,rename,sign-off (--release),33.6,0,8.
 release_signoff_644c392,2026-12-21,644c392,both,sign-off,28.7,0,8.3,,0,,release run: make signoff THREADS=8 of a fresh clone: rename_tile and rename SIGNOFF PASS; floorplan check and make checks pass in 87 minutes; top +33.6/+8.3 ps; flat +28.68/+8.33 ps; block 51.96 mW; --release of the top not run
 release_runs_644c392,2026-12-21,644c392,both,sign-off (--release),33.6,0,8.3,,0,,signoff run --release -j 8 of both levels one after the other on the release run's build (out folders rename_tile.release and rename.release): rename_tile SIGNOFF PASS (28 passed) in 22 minutes; rename SIGNOFF PASS (30 passed) in 45 minutes; both reports say release true
 views_644c392,2026-12-21,644c392,both,views,,,,,,,make views THREADS=6 in a second clone at 644c392 on a copy of the release build: 18 hand-off files in 16 minutes; tile views and both spare lists equal those of 63f77a7 (GDS apart by time stamps); the top's netlist differs in the two delay cells of the ECO stage; make check-views-sdc passes on all four files
+record_644c392,2026-12-21,644c392,both,sign-off (--record of size placement routing power slack),33.6,0,8.3,,,4935,signoff --only size placement routing power slack --record on the release build of both levels (5 minutes): the record rows of runs/signoff.csv become the 1.3 release figures (tile +42.2/+11.0 ps 4.351 mW 2279.6 um2; top +33.6/+8.3 ps 51.96 mW 4934.6 um2); before, the tile's rows were those of 1.0 and the top's those of the 1.2 candidate 1180dc7
