@@ -25,7 +25,23 @@ foreach sdc $::env(CHECK_SDC) {
 }
 
 # unconstrained endpoints, unclocked registers, loops
-if { ![check_setup -verbose] } {
+# inputs that the constraints bound by set_max_delay alone (the top's asynchronous reset) are listed in CHECK_MAX_DELAY_INPUTS
+set max_delay_inputs [expr { [info exists ::env(CHECK_MAX_DELAY_INPUTS)] ? $::env(CHECK_MAX_DELAY_INPUTS) : {} }]
+set setup_clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks]
+tee -variable text {check_setup -verbose -no_input_delay}
+set missing {}
+foreach line [split $text \n] {
+  if { [regexp {^\s+(\S+)$} $line -> port] && [get_ports -quiet $port] ne "" } {
+    lappend missing $port
+  }
+}
+foreach port $missing {
+  if { $port ni $max_delay_inputs } {
+    set setup_clean 0
+    utl::warn FLW 980 "input $port has no input delay"
+  }
+}
+if { !$setup_clean } {
   fault 973 "the constraints leave endpoints unconstrained or registers unclocked"
 }
 
@@ -34,8 +50,9 @@ if { [catch {check_placement -verbose} message] } {
   fault 974 "illegal placement: $message"
 }
 
-# macros: fixed, inside the core, upright or mirrored, apart
-set core [$block getCoreArea]
+# macros: fixed, inside the core (the top's tiles stand beside its rows, inside the die), upright or mirrored, apart
+set area_name [expr { [info exists ::env(CHECK_MACRO_AREA)] ? $::env(CHECK_MACRO_AREA) : "core" }]
+set area [expr { $area_name eq "die" ? [$block getDieArea] : [$block getCoreArea] }]
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -48,9 +65,9 @@ foreach inst $macros {
   if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
     fault 975 "macro $name is [$inst getPlacementStatus], not fixed"
   }
-  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
-    fault 975 "macro $name reaches outside the core"
+  if { [$box xMin] < [$area xMin] || [$box yMin] < [$area yMin]
+       || [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax] } {
+    fault 975 "macro $name reaches outside the $area_name"
   }
   if { [$inst getOrient] ni {R0 R180 MX MY} } {
     fault 975 "macro $name is turned to [$inst getOrient]"

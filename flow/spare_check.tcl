@@ -1,6 +1,8 @@
 # every spare cell of the grid is still in the database after routing, and every spare flop is tied and shares a leaf
 # with the level's own registers
 # (release 1.3): repair, buffer removal and the tree builder must have left them; stops the flow otherwise
+# a spare counts as used once an input is off its cluster's tie net (a flop's clock aside) or its output has a load;
+# a used spare keeps its name and is listed with the nets it now serves
 set block [ord::get_db_block]
 lassign $::env(SPARE_GRID) columns rows
 lassign $::env(SPARE_FLOP) flop_master flop_count
@@ -14,16 +16,40 @@ set expected_flops [expr { $columns * $rows * $flop_count }]
 set found 0
 set flops 0
 set faults {}
+set used {}
 foreach inst [$block getInsts] {
   if { ![string match spare_* [$inst getName]] } {
     continue
   }
   incr found
+  set cluster [lindex [split [$inst getName] _] 1]
+  set inputs {}
+  set outputs {}
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getName] eq "CLK" || $net == "NULL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      if { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
+        set in_use 1
+        lappend outputs "[$mterm getName]=[$net getName]"
+      }
+    } elseif { [$net getName] ne "spare_${cluster}_tie_lo" } {
+      set in_use 1
+      lappend inputs "[$mterm getName]=[$net getName]"
+    }
+  }
+  if { $in_use && ![string match *_tie [$inst getName]] } {
+    lappend used "[$inst getName] [[$inst getMaster] getName] drives {$outputs} from {$inputs}"
+    continue
+  }
   if { ![[$inst getMaster] isSequential] } {
     continue
   }
   incr flops
-  set cluster [lindex [split [$inst getName] _] 1]
   foreach pin {D SI SE} {
     set net [[$inst findITerm $pin] getNet]
     if { $net == "NULL" || [$net getName] ne "spare_${cluster}_tie_lo" } {
@@ -44,10 +70,14 @@ foreach inst [$block getInsts] {
     lappend faults "[$inst getName]/CLK is on no leaf that clocks the level's own registers"
   }
 }
-utl::info FLW 808 "spare check: $found spare cells of $expected, $flops spare flops of $expected_flops"
+utl::info FLW 808 "spare check: $found spare cells of $expected, [llength $used] used, $flops unused spare flops"
+foreach item $used {
+  utl::info FLW 811 "spare check: used $item"
+}
 foreach fault $faults {
   utl::warn FLW 809 "spare check: $fault"
 }
-if { $found != $expected || $flops != $expected_flops || [llength $faults] > 0 } {
+set used_flops [llength [lsearch -all -regexp $used {^\S+ SDF}]]
+if { $found != $expected || $flops + $used_flops != $expected_flops || [llength $faults] > 0 } {
   utl::error FLW 810 "spare check: spare cells missing or changed"
 }
