@@ -110,25 +110,31 @@ ir-maps-fault:
 repair-classes-fault:
 	@$(call checks_fault,$(PYTHON) flow/repair_classes.py --final tests/cases/repair_buffers_unknown_pin.tsv --stage place=tests/cases/repair_buffers_stage.names,repair classes: .*is on no bus)
 
-# spare cells of the routed levels: types, clusters, share of the placed cells and the reach of every register
+# spare cells of the routed levels: types, clusters, use, share of the placed cells and the reach of every register
+# a level's list of used spares names, one a line, those that its ECOs took; without a list no spare may be used
 SPARE_TILE_DEF ?= $(call pnr_results,rename_tile)/6_final.def
 SPARE_TOP_DEF ?= $(PNR_TOP_ECO)/6_final.def
+SPARE_TILE_USED ?=
+SPARE_TOP_USED ?=
 SPARE_TILE_CLUSTERS = 12
 SPARE_TOP_CLUSTERS = 24
 SPARE_GROUPS = apb=u_apb. events=u_events.
-spare_report = $(PYTHON) flow/spare_report.py $(1) --lef $(CHECKS_CELL_LEFS) --clusters $(2)
+spare_report = $(PYTHON) flow/spare_report.py $(1) --lef $(CHECKS_CELL_LEFS) --clusters $(2) $(if $(3),--used $(3))
 
 .PHONY: spare-report spare-report-fault
 
 spare-report:
 	status=0; \
-	$(call spare_report,$(SPARE_TILE_DEF),$(SPARE_TILE_CLUSTERS)) $(addprefix --absent ,$(SPARE_GROUPS)) || status=1; \
-	$(call spare_report,$(SPARE_TOP_DEF),$(SPARE_TOP_CLUSTERS)) $(addprefix --group ,$(SPARE_GROUPS)) || status=1; \
+	$(call spare_report,$(SPARE_TILE_DEF),$(SPARE_TILE_CLUSTERS),$(SPARE_TILE_USED)) $(addprefix --absent ,$(SPARE_GROUPS)) || status=1; \
+	$(call spare_report,$(SPARE_TOP_DEF),$(SPARE_TOP_CLUSTERS),$(SPARE_TOP_USED)) $(addprefix --group ,$(SPARE_GROUPS)) || status=1; \
 	exit $$status
 
-# a register 40 um from both clusters of a small level
+# a register 40 um from both clusters of a small level, a spare NAND2 between a flop and two loads that no list
+# names, and a list that names a second NAND2 left on its tie net
 spare-report-fault:
 	@$(call checks_fault,$(call spare_report,tests/cases/spare_register_far.def,2),spare report: .*farther than 25 um)
+	@$(call checks_fault,$(call spare_report,tests/cases/spare_gate_used.def,2),spare report: .*NAND2x1_0 is used .* but not in the expected list)
+	@$(call checks_fault,$(call spare_report,tests/cases/spare_gate_used.def,2,tests/cases/spare_gate_used.names),spare report: .*r0c01_NAND2x1_0 is in the expected list but unused)
 
 # pins and outline of both levels against a release 1.2 build
 PINS_REFERENCE ?=
@@ -150,7 +156,35 @@ compare-pins-fault:
 	@$(call checks_fault,$(call compare_pins,tests/cases/pins_reference.lef,tests/cases/pins_clk_moved.lef),pin comparison: .*difference)
 	@$(call checks_fault,$(call compare_pins,tests/cases/pins_reference.def,tests/cases/pins_pready_moved.def),pin comparison: .*difference)
 
-CHECKS_FAULTS += spare-report-fault compare-pins-fault check-placed-error-stop-fault
+# masks of the top that a metal-only ECO changes, against the release 1.3 GDS
+MASKS_REFERENCE ?= $(PNR_TOP_ECO)/6_final.gds
+MASKS_ECO ?= $(PNR_ERROR_STOP)/6_final.gds
+MASKS_BUILD ?= build/masks
+MASKS_LAYERS ?= $(CHECKS_PLATFORM)/KLayout/asap7.lyp
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+compare_masks = $(KLAYOUT_PYTHON) flow/compare_masks.py $(1) $(2) --top rename --layers $(MASKS_LAYERS) --out $(3)
+
+.PHONY: compare-masks compare-masks-fault
+
+compare-masks:
+	$(call compare_masks,$(MASKS_REFERENCE),$(MASKS_ECO),$(MASKS_BUILD)/changed.txt)
+
+# copies of the reference with one logic cell of the top moved by a site, which must fail, and with one wire
+# added on M3, which must pass with M3 alone listed
+MASKS_FAULT = $(MASKS_BUILD)/fault
+
+compare-masks-fault:
+	rm -rf $(MASKS_FAULT)
+	mkdir -p $(MASKS_FAULT)
+	$(KLAYOUT_PYTHON) tests/cases/masks_fault.py $(MASKS_REFERENCE) $(MASKS_FAULT)/moved.gds --top rename --fault moved
+	$(KLAYOUT_PYTHON) tests/cases/masks_fault.py $(MASKS_REFERENCE) $(MASKS_FAULT)/m3.gds --top rename --fault m3
+	@$(call checks_fault,$(call compare_masks,$(MASKS_REFERENCE),$(MASKS_FAULT)/moved.gds,$(MASKS_FAULT)/moved.txt),mask comparison: rename: instance .* in the reference)
+	$(call compare_masks,$(MASKS_REFERENCE),$(MASKS_FAULT)/m3.gds,$(MASKS_FAULT)/m3.txt)
+	@test "$$(grep -v -e '^#' -e '^mask ' $(MASKS_FAULT)/m3.txt | awk '{print $$1, $$2}')" = "M3 30/0" \
+		|| { echo "FAIL mask comparison: the added wire is not listed as M3 alone in $(MASKS_FAULT)/m3.txt"; exit 1; }
+	@echo "wire on M3 listed alone"
+
+CHECKS_FAULTS += spare-report-fault compare-pins-fault check-placed-error-stop-fault compare-masks-fault
 CHECKS_ALL += spare-report
 
 # hand-off views
@@ -164,7 +198,7 @@ define view_level
 	cp $(call view_results,$(1))/$(1).lef $(call view_results,$(1))/$(1)_slow.lib $(call view_results,$(1))/$(1)_fast.lib $(VIEWS)/
 	cp $(call view_results,$(1))/6_final.v $(VIEWS)/$(1).v
 	cp $(call view_results,$(1))/6_final.spef $(VIEWS)/$(1).spef
-	$(PYTHON) flow/spare_report.py $(call view_results,$(1))/6_final.def --csv $(VIEWS)/$(1)_spares.csv
+	$(PYTHON) flow/spare_report.py $(call view_results,$(1))/6_final.def --lef $(CHECKS_CELL_LEFS) --csv $(VIEWS)/$(1)_spares.csv
 endef
 
 views: pnr-all pnr-error-stop
@@ -191,7 +225,7 @@ views-error-stop:
 	cp $(PNR_ERROR_STOP)/6_final.v $(VIEWS_ERROR_STOP)/rename.v
 	cp $(PNR_ERROR_STOP)/6_final.spef $(VIEWS_ERROR_STOP)/rename.spef
 	cp $(PNR_TOP_ECO)/rename.lef $(PNR_TOP_ECO)/rename_slow.lib $(PNR_TOP_ECO)/rename_fast.lib $(VIEWS_ERROR_STOP)/
-	$(PYTHON) flow/spare_report.py $(PNR_ERROR_STOP)/6_final.def --csv $(VIEWS_ERROR_STOP)/rename_spares.csv
+	$(PYTHON) flow/spare_report.py $(PNR_ERROR_STOP)/6_final.def --lef $(CHECKS_CELL_LEFS) --csv $(VIEWS_ERROR_STOP)/rename_spares.csv
 	$(MAKE) --no-print-directory views-sdc VIEWS=$(VIEWS_ERROR_STOP) VIEWS_TOP_RESULTS=$(PNR_ERROR_STOP) VIEWS_LEVELS=rename \
 		VIEWS_SDC_BUILD=build/views_sdc_error_stop
 
@@ -339,12 +373,12 @@ CHECKS_ERROR_STOP_BUILD ?= build/checks_error_stop
 ECO_SIGNOFF ?= rename_error_stop
 CHECKS_ERROR_STOP = CHECKS_BUILD=$(CHECKS_ERROR_STOP_BUILD) CHECKS_TOP_VARIANT=error_stop CHECKS_FLAT_TOP_VARIANT=error_stop \
 	CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS_TOP_SYNTH=$(ECO_SYNTH) CHECKS_RTL_PACKAGE=$(ECO_RTL_PACKAGE) \
-	CHECKS_RTL_FILES="$(ECO_RTL_FILES)"
+	CHECKS_RTL_FILES="$(ECO_RTL_FILES)" SPARE_TOP_DEF=$(PNR_ERROR_STOP)/6_final.def SPARE_TOP_USED=eco/error_stop/spares_used.txt
 
 .PHONY: checks-error-stop check-floorplan-error-stop
 
 checks-error-stop:
-	@$(call checks_each,check-floorplan-error-stop check-placed-error-stop)
+	@$(call checks_each,check-floorplan-error-stop check-placed-error-stop compare-masks)
 	@$(MAKE) --no-print-directory $(CHECKS_ERROR_STOP) checks
 
 check-floorplan-error-stop:

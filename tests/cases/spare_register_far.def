@@ -138,4 +138,8 @@ COMPONENTS 132 ;
     - _227_ INVx1_ASAP7_75t_R + PLACED ( 29376 15660 ) N ;
     - _228_ INVx1_ASAP7_75t_R + PLACED ( 29592 15660 ) N ;
 END COMPONENTS
+NETS 2 ;
+    - spare_r0c00_tie_lo ( spare_r0c00_tie L ) + USE SIGNAL ;
+    - spare_r0c01_tie_lo ( spare_r0c01_tie L ) + USE SIGNAL ;
+END NETS
 END DESIGN
