@@ -183,7 +183,7 @@ The unit holds a credit counter that resets to ``DSP_CREDITS``. Every accepted g
 Ready to decode
 ~~~~~~~~~~~~~~~
 
-``dec_ready`` is a register. It is high in cycle *c* + 1 exactly when, in cycle *c*, the core is out of reset, ``HOLD`` is clear, no flush has been presented in cycles *c* - 8 to *c*, and both of these hold:
+``dec_ready`` is a register. It is high in cycle *c* + 1 exactly when, in cycle *c*, the core is out of reset, ``HOLD`` is clear, no error bit of STATUS is set (since release 1.4, see `Stop on error`_), no flush has been presented in cycles *c* - 8 to *c*, and both of these hold:
 
 * for each class, the free list's count during cycle *c*, less the tags that the group accepted in cycle *c* - 1 takes, less 8 if a group is accepted in cycle *c*, is at least 8;
 * the credit count during cycle *c*, less one if a group is accepted in cycle *c*, plus the credit presented in cycle *c* - 1, is at least one.
@@ -216,6 +216,34 @@ Latency and rate
 
 A group accepted in cycle *a* is presented in cycle *a* + 3, so it takes four cycles from the decode port to the dispatch port counting both. An accepted group never stalls. With groups offered every cycle, credits returned and retire inside the envelope above, a group is accepted in every cycle, which is 8 ops a cycle or 7.2 G ops/s at 900 MHz.
 
+Stop on error
+~~~~~~~~~~~~~
+
+Since release 1.4 renaming stops while ``ERR_OPEN``, ``ERR_RETIRE`` or ``ERR_CREDIT`` is set, so that new groups do not move the maps on from the state of the fault before software has read them. Each bit is set at a clock edge from a registered stage, and ``dec_ready`` is low from the edge after that on, as under ``HOLD``. One more group can therefore be accepted, in the first cycle in which the bit reads as set. Counted from the event at the ports:
+
+============== ========================================================================== ============= ======================
+Bit            Set by                                                                     Bit set from  ``dec_ready`` low from
+============== ========================================================================== ============= ======================
+``ERR_OPEN``   a nested opener in a group accepted in cycle *a*                           cycle *a* + 2 cycle *a* + 3
+``ERR_RETIRE`` a retire presented in cycle *r* while retire is blocked                    cycle *r* + 1 cycle *r* + 2
+``ERR_CREDIT`` a credit presented in cycle *c* that takes the count above ``DSP_CREDITS`` cycle *c* + 2 cycle *c* + 3
+============== ========================================================================== ============= ======================
+
+After a nested opener the groups of cycles *a* + 1 and *a* + 2 are still renamed. Retire is blocked only while ``dec_ready`` is low for a flush (cycles *f* + 1 to *f* + 9), so after ``ERR_RETIRE`` ``dec_ready`` stays low past the copy, except that a retire in cycle *f* + 9 lets one group in at *f* + 10. A group accepted in cycle *c* + 1 takes up the credit of cycle *c*, and no bit is then set.
+
+The credit check is that of release 1.3. It compares the count with ``DSP_CREDITS``, so a credit that dispatch does not owe is found only once the returns outnumber the groups outstanding. In traffic that can be at the drain, and renaming stops there.
+
+Wakeups, retires, flushes, restore copies, credits and APB accesses go on during the stop, and map and FREE reads return the state as it then stands. A flush does not end the stop.
+
+The bits stay set until ``ERR_CLEAR`` is set or the core is reset, and once all three are clear ``dec_ready`` follows its usual rule again. The bits clear one cycle after ``ERR_CLEAR`` reaches the core, so ``dec_ready`` can rise up to five ``clk`` cycles after the ``apb_pclk`` edge that completes the write of ``ERR_CLEAR``, one cycle later than after a change of ``HOLD``.
+
+* With ``ERR_CLEAR`` held at 1 the bits are never set and renaming goes on through a fault.
+* Under ``HOLD`` a fault sets its bit as usual, and ``dec_ready`` rises once ``HOLD`` and the bits are all clear.
+* A core reset alone clears the bits, and ``dec_ready`` rises as after any reset.
+* An APB reset alone returns ``ERR_CLEAR`` to 0 and changes neither the bits nor the stop.
+
+A release 1.3 block sets the same bits at the same cycles but renames on after a fault.
+
 Reset
 -----
 
@@ -239,7 +267,7 @@ Address              Name   Access Contents
 
 An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 of a map, words above 2 of table 9 and tables above 9). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access to CTRL or STATUS completes within two ``apb_pclk`` cycles of the later of its access phase and the release of the APB reset, and a map read within 32.
 
-The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers, so a read sees a new error bit a few ``apb_pclk`` cycles after it is set. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers, and a change takes effect on ``dec_ready`` and the error bits at most four ``clk`` cycles after the ``apb_pclk`` edge that completes the write.
+The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers, so a read sees a new error bit a few ``apb_pclk`` cycles after it is set. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers, and a change takes effect on ``dec_ready`` (``HOLD``) and on the error bits (``ERR_CLEAR``) at most four ``clk`` cycles after the ``apb_pclk`` edge that completes the write.
 
 A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while the core is in reset, or within three ``apb_pclk`` cycles after the synchronized core reset ends, completes with ``apb_pslverr``. Seen at the ports, a map read that starts while ``rst_n`` is low or less than 40 ns after it rises completes with ``apb_pslverr``, one that starts 80 ns or more after it rises completes with the entry's value, and one in between may complete either way. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
 
