@@ -204,6 +204,25 @@ The flow creates the clusters after the scan chains are stitched, right after th
 
 The project's own checks that count scan flops or registers leave out only a spare flop whose data, scan input and scan enable are all on its cluster's tie net, and report it apart. A spare that a later ECO puts to use therefore joins those checks again. Placed-cell counts are of the design's cells, with the spares counted apart.
 
+Stop on error (release 1.4)
+---------------------------
+
+Release 1.4 holds ``dec_ready`` low while ``ERR_OPEN``, ``ERR_RETIRE`` or ``ERR_CREDIT`` is set, as ``HOLD`` does (interface specification, section Stop on error). In ``rename_ingress`` the ``allow`` term of ``dec_ready_q`` gains the three error bits beside ``hold``, and ``rename`` wires ``err_open`` and ``err_retire`` to the ingress. No register is added. The RTL, model and testbench of release 1.3 stay as they are, so that make still builds the 1.3 databases, and the change is a set of patches in ``eco/error_stop`` that make applies to a copy. The copy is synthesized as the reference netlist of the change.
+
+The change is made on the routed release 1.3 top by a metal-only ECO from its spare cells, as the layout variant ``error_stop``. The script finds its objects by query: the last stage of the ``hold`` synchronizer, the loads of its output net in the fan-in of ``dec_ready_q``'s data pin, and the three error registers. Every scan flop has only a QN output, so the polarity of each net is read from the netlist: with the core reset's last stage forced, each error register's data pin must read the reset value. All four nets carry the inverse of their bit, so the OR of the four bits, inverted again, is two NAND2 into a NOR2, and the NOR2's output takes the place of the ``hold`` net at the moved load. The gates come from the free spares of the cluster nearest that load. The scan input that the stitch joined to the ``hold`` net stays on it, so the chains shift as before.
+
+================================= ======================================================================
+Net or cell                       ECO
+================================= ======================================================================
+``u_hold_sync._02_`` (inverse     keeps the scan input of ``u_events.vec_retire_count[1]``, loses the
+of ``hold``)                      inverter ``u_hold_sync._05_``, which feeds ``dec_ready_q``'s logic
+``spare_r1c05_NAND2x1_0``         inverse of ``hold`` and of ``err_credit`` in, ``hold | err_credit`` out
+``spare_r1c05_NAND2x1_1``         inverse of ``err_open`` and of ``err_retire`` in, their OR out
+``spare_r1c05_NOR2x1_0``          the two ORs in, the new inverse-of-stop net out, to ``u_hold_sync._05_``
+================================= ======================================================================
+
+Only the changed nets are routed: the ``hold`` net, the three error nets, the used cluster's tie net and the three new nets. The router makes way for a new wire by moving wires that it has loaded, so the routing runs in a session of its own read from the connected design's DEF, in which every other net is held as a special net with its wires and vias as special shapes. The new wiring is then put into the connected design's DEF, which becomes the variant's database ahead of the flow's final report and GDS. Every instance, fill cell and place, the clock tree, the tile and every pin stay as in release 1.3, and M8, M9, V7 and V8 carry power alone as before. The longest new wire, from ``err_retire`` at the spine's east end, runs 84 um on M4 and M5 and leaves more than 500 ps of slack at the slow corner, so no spare buffer repeats it.
+
 Sizes
 -----
 

@@ -53,6 +53,17 @@ Releases 1.1 and 1.2
 
 Release 1.1 added FREE by a functional ECO and signed it off by a configuration of its own (``rename_free_readout``) on a patched copy of the RTL and testbench (run record of the release 1.1 ECO). In release 1.2 the two patches are applied to ``rtl/`` and ``tb/`` file for file, which then equal the locked sources, and the ECO's configuration left the main line. ``test=free`` is now a run of the top's own design file, so the top's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` checks run it on the RTL and on both netlists of the top, and the reference model answers FREE reads (its unit test ``test_free_register``).
 
+Release 1.4
+-----------
+
+Release 1.4 (stop on error) changes the RTL, the model and the testbench by patches in ``eco/error_stop``, which make applies to a copy, so ``tb/`` and ``model/`` stay those of release 1.3. The patched testbench adds ``test=error_stop`` (2,820 cycles). For each error bit it makes the fault and checks the stop at its cycle from the port event (interface specification, section Stop on error): ``ERR_OPEN`` from a nested opener accepted in cycle *a* stops renaming at *a* + 3, ``ERR_RETIRE`` from a retire in the last beat of a copy at *r* + 2, and ``ERR_CREDIT`` from a credit presented at a full count at *c* + 3. During each stop ``dec_ready`` stays low through wakeups, retires, credits and a flush, a lane-map read returns the model's entry, and the group offered in the first cycle that ``dec_ready`` is high again is accepted. The run also makes an excess credit with five groups outstanding, which sets no bit until the last credit of the drain, a fault with ``ERR_CLEAR`` held (no stop), a fault under ``HOLD``, a core reset and an APB reset during a stop, two faults at one edge, and eight resumes, which came 3.3 to 3.5 ``clk`` cycles after the ``apb_pclk`` edge that completed the ``ERR_CLEAR`` write.
+
+Two runs of release 1.3 made a fault and then expected renaming to go on. ``test=apb`` now clears the bits with ``ERR_CLEAR`` before it counts credits with eight groups, and ``test=reset`` makes its excess credit after the traffic that opens a block, so that the core reset still clears an open block with ops in flight. The model's unit tests gain eight cases of the stop, seven of which fail on the 1.3 model.
+
+The release 1.4 configuration (``rename_error_stop``) runs the eleven runs on the patched RTL, on its reference netlist and on the ECO's netlist, with coverage and mutants of the patched RTL. On the 1.3 RTL ``test=error_stop`` stops at the first fault's stop cycle (``dec_ready: expected 0, seen 1``), and so do the two changed runs. Four wrong versions of the stop term were built into copies of the RTL (the polarity of review finding M5, a stop one cycle late, and each of two bits left out), and the run caught each at its stop cycle.
+
+Its weak points: one seed, so the ``apb_pclk`` phase moves little within the run and the resume bound of five cycles is seen only up to 3.5, and the bench model accepts either value of ``dec_ready`` while a CTRL write crosses to ``clk``.
+
 Mutants
 -------
 
@@ -63,6 +74,8 @@ The sign-off command's mutation check catches every drawn mutant of the tile and
 * the APB map-tile register loaded while a read waits, since the core side reads it only while the request is up, and the request rises at the edge that loads the correct value.
 
 The mutation check of release 1.1 (configuration ``rename_free_readout``, run record of the release 1.1 ECO) drew over the patched RTL and caught 28 of 30, 19 of 20 in control logic. The same three mutants survive, and none in the FREE decode or the count select. Release 1.2's figure is that of the top's configuration on the folded sources (runs/release.rst).
+
+The mutation check of release 1.4 (configuration ``rename_error_stop``) drew over the patched RTL and caught 28 of 30 (one proved equivalent) and 19 of 20 in control logic (three proved equivalent), with lines at 99.3% and branches at 95.8%. The same three mutants survive. The one mutant drawn in the new term (``~err_open`` stuck at 1 in ``allow``) was caught by ``test=error_stop``.
 
 Each was also built into a copy of the RTL, and all nine runs passed on it. That agrees with the reasoning but is not a proof. The retire-free counter is a weakness of the free list's design that these runs show: it carries no information under legal traffic.
 

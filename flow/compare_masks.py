@@ -239,8 +239,12 @@ def main():
         failures.append(f"{args.top}: {total} instances differ in all, the first {SHOWN} of each kind shown")
     if failures:
         fail(failures)
-    masks = sorted({describe(key)[0] for key in changed})
-    print(f"PASS mask comparison: {args.top}, {len(changed)} {'layer differs' if len(changed) == 1 else 'layers differ'}, "
+    # a layer whose shapes differ but whose merged geometry is the same (a via's enclosure inside a pin) needs no new mask
+    masks = sorted({describe(key)[0] for key in changed if areas[key] > 0})
+    equal = sorted({describe(key)[0] for key in changed if areas[key] == 0})
+    if equal:
+        print(f"shapes differ but the geometry is equal, so the mask stands: {' '.join(equal)}")
+    print(f"PASS mask comparison: {args.top}, {len(masks)} {'mask changes' if len(masks) == 1 else 'masks change'}, "
           f"all metal or via below M{FIRST_POWER_METAL} and V{FIRST_POWER_VIA}{': ' + ' '.join(masks) if masks else ''}")
 
 

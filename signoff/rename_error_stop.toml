@@ -29,3 +29,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the hold net, the three error nets, the used cluster's tie net and the three nets of the new term
+[[goal]]
+figure = "nets_rerouted"
+max = 8
