@@ -184,7 +184,25 @@ compare-masks-fault:
 		|| { echo "FAIL mask comparison: the added wire is not listed as M3 alone in $(MASKS_FAULT)/m3.txt"; exit 1; }
 	@echo "wire on M3 listed alone"
 
-CHECKS_FAULTS += spare-report-fault compare-pins-fault check-placed-error-stop-fault compare-masks-fault
+# the kit's rule deck on the region that the ECO changed, in both GDS files; a marker of the ECO's clip that the
+# released clip lacks fails
+DRC_DECK ?= $(CHECKS_PLATFORM)/drc/asap7.lydrc
+eco_region_drc = $(KLAYOUT_PYTHON) flow/eco_region_drc.py $(1) $(2) --top rename --layers $(MASKS_LAYERS) \
+	--deck $(DRC_DECK) --out $(3)
+
+.PHONY: drc-eco-region drc-eco-region-fault
+
+drc-eco-region:
+	$(call eco_region_drc,$(MASKS_REFERENCE),$(MASKS_ECO),$(MASKS_BUILD)/drc)
+
+# a copy of the reference with one M3 square of 12 nm, below the layer's width and area
+drc-eco-region-fault:
+	rm -rf $(MASKS_FAULT)/drc
+	mkdir -p $(MASKS_FAULT)/drc
+	$(KLAYOUT_PYTHON) tests/cases/masks_fault.py $(MASKS_REFERENCE) $(MASKS_FAULT)/narrow.gds --top rename --fault narrow
+	@$(call checks_fault,$(call eco_region_drc,$(MASKS_REFERENCE),$(MASKS_FAULT)/narrow.gds,$(MASKS_FAULT)/drc),ECO region DRC: .*new marker)
+
+CHECKS_FAULTS += spare-report-fault compare-pins-fault check-placed-error-stop-fault compare-masks-fault drc-eco-region-fault
 CHECKS_ALL += spare-report
 
 # hand-off views
@@ -378,7 +396,7 @@ CHECKS_ERROR_STOP = CHECKS_BUILD=$(CHECKS_ERROR_STOP_BUILD) CHECKS_TOP_VARIANT=e
 .PHONY: checks-error-stop check-floorplan-error-stop
 
 checks-error-stop:
-	@$(call checks_each,check-floorplan-error-stop check-placed-error-stop compare-masks)
+	@$(call checks_each,check-floorplan-error-stop check-placed-error-stop compare-masks drc-eco-region)
 	@$(MAKE) --no-print-directory $(CHECKS_ERROR_STOP) checks
 
 check-floorplan-error-stop:

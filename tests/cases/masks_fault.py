@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a released GDS with one cell instance of the top moved by a site, or one shape added on M3."""
+"""Copy of a released GDS with one cell instance of the top moved by a site, one shape added on M3, or one M3
+square below the layer's width and area."""
 
 import argparse
 import re
@@ -14,7 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("out")
 parser.add_argument("--top", required=True)
-parser.add_argument("--fault", required=True, choices=["moved", "m3"])
+parser.add_argument("--fault", required=True, choices=["moved", "m3", "narrow"])
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -37,12 +38,13 @@ if args.fault == "moved":
     instance.transform(db.Trans(round(SITE_WIDTH_UM / layout.dbu), 0))
     print(f"moved {name} ({instance.cell.name}) from {before} to {instance.trans}")
 
-# a 72 nm by 1 um wire near the lower left corner of the top
+# a 72 nm by 1 um wire near the lower left corner of the top, or a 12 nm square beside it, below
+# the kit's 18 nm width and 504 nm2 area of M3
 else:
     layer = layout.find_layer(*M3)
     if layer is None:
         sys.exit(f"{args.source} has no layer {M3[0]}/{M3[1]}")
-    box = db.DBox(1.0, 1.0, 1.072, 2.0)
+    box = db.DBox(1.0, 1.0, 1.072, 2.0) if args.fault == "m3" else db.DBox(2.0, 3.0, 2.012, 3.012)
     top.shapes(layer).insert(box)
     print(f"added {box} um on {M3[0]}/{M3[1]} in {args.top}")
 
