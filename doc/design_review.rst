@@ -330,3 +330,53 @@ The release 1.3 section of the plan (spare cells for metal-only ECOs, on the 1.2
      - The plan asked that the units with the most control logic not stand on the grid's edge, but APB and the event registers stand at the spine's two ends, which are the edge of any grid over the spine.
      - The first and last cluster columns lie half a pitch (11.63 um) from the spine's ends.
      - ``make spare-report`` of the top: the 63 APB registers at most 23.50 um from a cluster, the 491 event registers at most 23.32 um.
+
+Review of release 1.4
+---------------------
+
+The release 1.4 section of the plan (stop on error, by a metal-only ECO of the release 1.3 top) was reviewed from the requirements and the plan, and raised rows M1 to M7. Each row's test or run is below. The bench figures come from the ``bench`` check of configuration ``rename_error_stop`` (eleven runs on the patched RTL, its reference netlist and the ECO's netlist); the layout figures from the release run of release 1.4 (runs/release.rst, section Release 1.4), and they are those of the development build in the run record of the release 1.4 ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - serious
+     - The credit check sets ``ERR_CREDIT`` only when the count exceeds ``DSP_CREDITS``. With 5 to 7 groups outstanding, a credit that dispatch does not owe leaves the count below the bound, so no bit is set and renaming goes on until the drain; a test that expects the stop one group after the fault cannot pass.
+     - The plan and the interface specification (section Stop on error) keep the credit check as it is: an excess credit is found only once the returns outnumber the groups outstanding.
+     - ``test=error_stop`` makes the credit fault from a full count and sees the stop at *c* + 3; it makes an excess credit with five groups outstanding, sees no bit and renaming go on, and sees the bit and the stop only at the last credit of the drain. The run passes on the patched RTL and on both netlists, and fails on the 1.3 RTL.
+   * - M2
+     - serious
+     - ``ERR_OPEN`` is set one cycle after the group that opens the nested block is accepted, and ``dec_ready`` falls two cycles after that, so two more groups are renamed where the plan allowed one.
+     - The stop is counted from each bit's port event: *a* + 3 for ``ERR_OPEN``, *r* + 2 for ``ERR_RETIRE``, *c* + 3 for ``ERR_CREDIT``, stated once in the interface specification.
+     - ``test=error_stop`` checks ``dec_ready`` in every cycle from the port event to the stop for each bit, and that the groups offered before the stop cycle are renamed and none after it. All three stop cycles are seen as stated.
+   * - M3
+     - serious
+     - The scan stitch joins the synchronized ``hold`` net to the next flop's scan input. Moving every load of that net to the new term would put the chain behind the spare gates in shift mode, which equivalence with scan enable low does not see.
+     - Only the load in the fan-in of ``dec_ready_q``'s data pin moves (the inverter ``u_hold_sync._05_``); the scan input of ``u_events.vec_retire_count[1]`` stays on the flop's own net.
+     - ``make checks-error-stop``: the scan shift simulation of the ECO's netlist passes through every chain, 27 chains and 14,536 flops as in 1.3, 48 spare flops left out; the placed-design check passes in both modes. The ECO script walks the fan-in of that data pin through logic cells alone and stops at every register, so a scan input is never among the loads it moves.
+   * - M4
+     - serious
+     - Used spares keep their ``spare_`` names, so a report that selects by name hands the gates that now drive ``dec_ready`` to integration as free.
+     - A spare counts as used once an input is off its tie net or its output has a load; the spare report and the views' spare list name the used ones apart, with their function and nets, and fail on a used spare that the level's list of used spares does not name.
+     - ``make spare-report`` on the ECO: 525 unused spares of 528 and the three used ones named (two NAND2 and a NOR2 of cluster ``r1c05``), as listed in ``eco/error_stop/spares_used.txt``. It fails on the two faults of ``make check-faults``: a used NAND2 that no list names, and a list that names a NAND2 left on its tie net.
+   * - M5
+     - minor
+     - On QN nets the example of two NOR2 and a NAND2 gives the OR of the inverses, so ``allow`` would fall only with ``HOLD`` and all three bits set.
+     - The script reads each net's polarity from the netlist (the error registers' data pins with the core reset forced) and chooses the gates from it: every net carries the inverse, so the term is two NAND2 into a NOR2.
+     - The sign-off's equivalence of the ECO netlist with the reference netlist of the patched RTL, and with that RTL, proves 6,340 registers and 828 outputs; ``test=error_stop`` passes on the ECO's netlist. A copy of the RTL with the polarity of the finding fails ``test=error_stop`` at its first stop cycle.
+   * - M6
+     - minor
+     - The bits clear one cycle after ``err_clear`` reaches the core, so ``dec_ready`` rises up to five ``clk`` cycles after the ``ERR_CLEAR`` write, where a CTRL change is allowed four.
+     - The interface gives five ``clk`` cycles for the resume after ``ERR_CLEAR``.
+     - ``test=error_stop`` checks each of its eight resumes against five cycles; they came 3.3 to 3.5 ``clk`` cycles after the ``apb_pclk`` edge that completed the write. With one seed the bound is seen only to 3.5 cycles (listed as open in the verification document, section Release 1.4).
+   * - M7
+     - minor
+     - A rule to stay below M6 would put the new wires on the spine's bus layers M4 to M6.
+     - No signal layer is barred; the power layers M8, M9, V7 and V8 stay frozen, and the sign-off's ``nets_rerouted`` goal keeps every other net in place.
+     - ``make compare-masks`` on the ECO against the 1.3 GDS: masks M2 to M6 and V1 to V5 change, M1 keeps its geometry, and no base layer or layer at or above M7 and V6 differs. The sign-off's ``frozen`` check: 8 nets rerouted, the eight changed nets, and 0 cells added, removed, moved or resized.

@@ -119,3 +119,17 @@ Release 1.2 builds the same function from its sources, and ``make views`` writes
 What release 1.2 changes for the chip: nothing at the pins, their order or their layers, the outline, the bumps or the clock entry. The top's layout is new: it was built again with fewer repair buffers (run record of the release 1.2 recovery), so the top's GDS, LEF obstructions, netlist, parasitics and timing views are new files, and a chip that used the 1.1 views takes the 1.2 set whole. The top's own power at the peak workload is 17.15 mW (1.1: about 20.8 mW), so the block's total is 51.68 mW, and the static drop and the figures of the tables above are those of the release record's section Release 1.2. The layout tool's buffering against crosstalk into and over the tiles is off in 1.2; crosstalk is neither specified nor analysed by the sign-off, and by the tool's own model the worst setup path reads 59 ps worse than in a top built with it (-180.8 against -121.8 ps) (run record, section Crosstalk). A chip-level crosstalk analysis should include the top's spine buses.
 
 Release 1.3 adds spare cells for metal-only ECOs to both levels, with the 1.2 function (implementation plan, section Spare cells). What it changes for the chip: nothing at the pins, their order or their layers, the outlines, the bumps or the clock entry; every pin of the tile's LEF and of the top's DEF, with both outlines, was compared with the release 1.2 build and none moved. Both levels' layouts are new, so the tile's views are new for the first time since release 1.0, and a chip that used the 1.2 views takes the 1.3 set whole. ``make views`` also writes ``rename_tile_spares.csv`` and ``rename_spares.csv``, one row a spare cell with its instance, cell, place and orientation, from the routed layouts. A later fix made from these cells changes metal and via layers only, so every instance, cell, place and orientation of the 1.3 base layers must stay as released. The figures here are those of the release run of commit 644c392. The spares draw leakage and the spare flops' clock pins only: the tile's power at the peak workload is 4.351 mW (1.2: 4.317 mW), the top's own 17.15 mW (17.15 mW), and the block's 51.96 mW (51.68 mW). The static drop and the other figures of 1.3 are those of the release record's section Release 1.3. Crosstalk stays open as for 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 holds ``dec_ready`` low while ``ERR_OPEN``, ``ERR_RETIRE`` or ``ERR_CREDIT`` is set, until software clears the bit with ``ERR_CLEAR`` (interface specification, section Stop on error). The lane maps therefore keep the state at the fault, and software can read them before renaming goes on. A 1.3 block records the same bits but renames on. ``dec_ready`` rises again at most five ``clk`` cycles after the ``apb_pclk`` edge that completes the ``ERR_CLEAR`` write; while ``ERR_CLEAR`` is held set, no fault stops renaming. The stop adds no cycle of latency to any other path: ``dec_ready`` is still the output of the register ``dec_ready_q``, and its port budget is as in 1.3.
+
+The change is a metal-only ECO of the routed 1.3 top (implementation plan, section Stop on error). What it changes for the chip:
+
+- Masks: M2, M3, M4, M5 and M6 and the vias V1 to V5 are made again. M1, every base layer, M7 to M9 and V6 to V8 are those of release 1.3 (``make compare-masks``, run record of the release 1.4 ECO).
+- Nothing at the pins, their order or their layers, the outline, the bumps, the clock entry or the clock tree. The lane tile and its views are those of release 1.3, byte for byte. The top's LEF and timing views are those of 1.3, since no port and no path through a port changes; the ECO's own LEF and Liberty, written again, differ only in the order of the supply pins and in the fifth digit of some table values.
+- The top's GDS, DEF, netlist, parasitics and mode constraints are new, in ``build/views/error_stop`` (``rename.*``). The module, the LEF macro and the Liberty cell are still named ``rename``.
+- Three spare cells of cluster ``r1c05`` are used. ``rename_spares.csv`` gains the columns ``state`` and ``function``: 525 spares are ``unused`` and free for a later ECO, and the three ``used`` ones give their input and output nets. A later ECO takes only ``unused`` spares.
+
+Timing, power and drop are those of release 1.3 within the figures' last digit: setup +33.6 ps at SS, hold +8.3 ps at FF, the top's own power 17.15 mW at the peak workload (runs/final_reports.rst, section Release 1.4). Crosstalk stays open as for 1.2.

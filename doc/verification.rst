@@ -93,3 +93,5 @@ Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mo
 Release 1.3 adds spare cells to both levels (implementation plan, section Spare cells). The four own checks that count scan flops or registers leave out only a spare flop whose data, scan input and scan enable all lie on its cluster's tie net, and print those on a line of their own: the floorplan and scan check, the placed-design check, the scan-chain check and flat timing. The placed-design check now also follows ``scan_en`` through buffers and inverters to every scan enable, and flat timing checks that every other register's scan enable holds the value of ``scan_en`` in each mode, so that a spare put to use fails both. The fault case ``tests/cases/spare_flop_untied.tcl`` puts one spare flop's data on a spare inverter that follows a working flop, and each of the four checks fails on it: the placed-design and floorplan checks in ``make check-cases`` (CI), the scan-chain and flat timing checks in ``make check-scan-spare-fault`` and ``make check-flat-timing-spare-fault`` (``make check-faults``).
 
 ``make spare-report`` gives each level's spares by cell, the clusters, their share of the placed cells and the worst distance from a register to its nearest cluster, with the APB and event registers apart, and fails outside the plan's bounds. ``make compare-pins`` compares every pin of the tile's LEF and of the top's DEF, with the outlines, against a reference build named by ``PINS_REFERENCE``. ``make spare-report-fault`` and ``make compare-pins-fault`` show both failing on small inputs in ``tests/cases``. ``make checks`` runs the spare report, and the pin comparison is run by hand against the previous release (runs/release.rst, section Release 1.3).
+
+For release 1.4 the spare report counts a spare as used once an input is off its cluster's tie net or its output has a load, names each used one with its nets, and fails on a used spare that the level's list of used spares (``eco/error_stop/spares_used.txt`` for the ECO) does not name, or on a listed one that is unused. ``make compare-masks`` compares the ECO's GDS with the 1.3 GDS layer by layer and cell by cell, lists the masks whose merged geometry differs, and fails on a changed base layer, a changed layer at or above M8 and V7, or a moved, added or removed cell. ``make drc-eco-region`` cuts both GDS files to every changed metal and via shape with 2 um around it and runs the kit's rule deck on both cuts; a marker of the ECO's cut that the released cut lacks fails, except for the deck's rules that a via be exactly as wide as the metal above (``V2.M3.AUX.2`` and the like), which the router's vias break all over the release and which are counted and listed instead. ``make checks-error-stop`` runs all three on the ECO with the project's other checks, and ``make check-faults`` shows each failing: a used NAND2 that no list names and a list that names an unused one (spare report), a cell moved by one site (mask comparison; an added M3 wire passes with M3 alone listed), and a 12 nm M3 square, below the layer's width and area (region DRC).
