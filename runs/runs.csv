@@ -59,3 +59,8 @@ release_signoff_644c392,2026-12-21,644c392,both,sign-off,28.7,0,8.3,,0,,release 
 release_runs_644c392,2026-12-21,644c392,both,sign-off (--release),33.6,0,8.3,,0,,signoff run --release -j 8 of both levels one after the other on the release run's build (out folders rename_tile.release and rename.release): rename_tile SIGNOFF PASS (28 passed) in 22 minutes; rename SIGNOFF PASS (30 passed) in 45 minutes; both reports say release true
 views_644c392,2026-12-21,644c392,both,views,,,,,,,make views THREADS=6 in a second clone at 644c392 on a copy of the release build: 18 hand-off files in 16 minutes; tile views and both spare lists equal those of 63f77a7 (GDS apart by time stamps); the top's netlist differs in the two delay cells of the ECO stage; make check-views-sdc passes on all four files
 record_644c392,2026-12-21,644c392,both,sign-off (--record of size placement routing power slack),33.6,0,8.3,,,4935,signoff --only size placement routing power slack --record on the release build of both levels (5 minutes): the record rows of runs/signoff.csv become the 1.3 release figures (tile +42.2/+11.0 ps 4.351 mW 2279.6 um2; top +33.6/+8.3 ps 51.96 mW 4934.6 um2); before, the tile's rows were those of 1.0 and the top's those of the 1.2 candidate 1180dc7
+dev_build_b320293,2026-12-21,b320293,both,build and ECO,,,,,,,make pnr-all pnr-error-stop eco-synth THREADS=6 from an empty build in 5 minutes: tile DEF netlist LEF Liberty SPEF and the 1.3 top's DEF equal those of a build of 644c392 (GDS apart from time stamps); 3 spares of r1c05 used; 8 nets routed
+eco_signoff_dev_b320293,2026-12-21,b320293,rename_error_stop,sign-off (--record),33.6,0,8.3,,0,4935,signoff run --record -j 6 on the development build in 36 minutes: 29 passed; levels failed as that build had no sign-off of the tile; its rows were not kept
+release_candidate_b320293,2026-12-21,b320293,all,sign-off (--release),33.6,0,8.3,,0,4935,make signoff THREADS=8 SIGNOFF_ARGS=--release of a fresh clone in 71 minutes: rename_tile and rename SIGNOFF PASS; rename_error_stop 30 passed and record failed (no row of its own in runs/signoff.csv); floorplan check and make checks and make checks-error-stop pass; flat on the ECO +29.30/+8.33 ps
+record_b320293,2026-12-21,b320293,rename_error_stop,sign-off (--record),33.6,0,8.3,,0,4935,signoff run --record -j 8 on the candidate's build in 23 minutes: SIGNOFF PASS (30 passed); its 26 rows are the record of rename_error_stop in runs/signoff.csv
+drc_eco_region_5f2f861,2026-12-21,5f2f861,rename_error_stop,region DRC,,,,,0,,make drc-eco-region on the development build: one region of 471.5 um2 around every changed shape; kit deck on both cuts: no judged marker new; 4 new V5.M6.AUX.2 counted (358 in the release's cut); fault of a 12 nm M3 square caught
