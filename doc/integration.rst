@@ -128,8 +128,8 @@ Release 1.4 holds ``dec_ready`` low while ``ERR_OPEN``, ``ERR_RETIRE`` or ``ERR_
 The change is a metal-only ECO of the routed 1.3 top (implementation plan, section Stop on error). What it changes for the chip:
 
 - Masks: M2, M3, M4, M5 and M6 and the vias V1 to V5 are made again. M1, every base layer, M7 to M9 and V6 to V8 are those of release 1.3 (``make compare-masks``, run record of the release 1.4 ECO).
-- Nothing at the pins, their order or their layers, the outline, the bumps, the clock entry or the clock tree. The lane tile and its views are those of release 1.3, byte for byte. The top's LEF and timing views are those of 1.3, since no port and no path through a port changes; the ECO's own LEF and Liberty, written again, differ only in the order of the supply pins and in the fifth digit of some table values.
+- Nothing at the pins, their order or their layers, the outline, the bumps, the clock entry or the clock tree. The lane tile and its views are those of release 1.3: LEF, Liberty, netlist and parasitics byte for byte, the GDS apart from its time stamps, and the spare list with two new columns. The top's LEF and timing views are those of 1.3, since no port and no path through a port changes; the ECO's own LEF and Liberty, written again, differ only in the order of the supply pins and in the fifth digit of some table values.
 - The top's GDS, DEF, netlist, parasitics and mode constraints are new, in ``build/views/error_stop`` (``rename.*``). The module, the LEF macro and the Liberty cell are still named ``rename``.
 - Three spare cells of cluster ``r1c05`` are used. ``rename_spares.csv`` gains the columns ``state`` and ``function``: 525 spares are ``unused`` and free for a later ECO, and the three ``used`` ones give their input and output nets. A later ECO takes only ``unused`` spares.
 
-Timing, power and drop are those of release 1.3 within the figures' last digit: setup +33.6 ps at SS, hold +8.3 ps at FF, the top's own power 17.15 mW at the peak workload (runs/final_reports.rst, section Release 1.4). Crosstalk stays open as for 1.2.
+Timing, power and drop are those of release 1.3 within the figures' last digit: setup +33.6 ps at SS, hold +8.3 ps at FF, the top's own power 17.15 mW at the peak workload (runs/final_reports.rst, section Release 1.4: the ECO top). Crosstalk stays open as for 1.2.

@@ -4,10 +4,10 @@ Release 1.4 ECO: stop on error
 Release 1.4 holds ``dec_ready`` low while an error bit of STATUS is set. It is made on the routed release 1.3 top
 by a metal-only ECO from the top's spare cells, as the layout variant ``error_stop`` (implementation plan, section
 Stop on error). The release 1.3 RTL, testbench and layout scripts are unchanged, so make still rebuilds the 1.3
-databases, and ``make pnr-error-stop`` runs the ECO on them in about a minute. Unless a line names another run, the
-figures below come from the development build of the 1.3 databases (equal to those of the release 1.3 run of commit
-644c392) with the ECO of commit 1b9e251, and from the sign-off run of ``rename_error_stop`` on it with ``--only
-logic,timing,layout`` (20 checks passed, 24 minutes).
+databases, and ``make pnr-error-stop`` runs the ECO on them in about a minute. The figures below come from the
+release run of release 1.4, commit 9585ee3 (runs/release.rst, section Release 1.4): its ``make signoff`` built the 1.3
+levels, ran the ECO and signed off ``rename_error_stop`` with ``--release``. A development build and the release candidate's run of commit
+b320293 gave the same ECO database: the final DEF byte for byte, the GDS apart from its time stamps.
 
 Steps
 -----
@@ -41,18 +41,18 @@ Spare                     Place (um)            Function
 ``spare_r1c05_NOR2x1_0``  127.01, 101.79        inverse of ``hold`` or any error bit, to ``u_hold_sync._05_``
 ========================= ===================== ============================================================
 
-============================== ============ =========== ===============================================
-Net                            1.3 (um)     1.4 (um)    Change
-============================== ============ =========== ===============================================
-``u_hold_sync._02_``           2.1          12.1        loses the inverter, gains NAND2_0's input
-``u_ingress._0043_``           17.3         20.1        gains NAND2_0's input
-``u_cond_block._010_``         3.2          16.6        gains NAND2_1's input
-``u_events._0491_``            1.3          83.6        gains NAND2_1's input from the spine's east end
-``spare_r1c05_tie_lo``         9.5          8.3         loses the six used inputs, keeps 53 tied inputs
-``eco_error_stop_hold_or_credit`` (new)     0.3         NAND2_0 to NOR2
-``eco_error_stop_open_or_retire`` (new)     0.2         NAND2_1 to NOR2
-``eco_error_stop_allow_n``     (new)        10.4        NOR2 to ``u_hold_sync._05_``
-============================== ============ =========== ===============================================
+=================================== ============ =========== ===============================================
+Net                                 1.3 (um)     1.4 (um)    Change
+=================================== ============ =========== ===============================================
+``u_hold_sync._02_``                2.1          12.1        loses the inverter, gains NAND2_0's input
+``u_ingress._0043_``                17.3         20.1        gains NAND2_0's input
+``u_cond_block._010_``              3.2          16.6        gains NAND2_1's input
+``u_events._0491_``                 1.3          83.6        gains NAND2_1's input from the spine's east end
+``spare_r1c05_tie_lo``              9.5          8.3         loses the six used inputs, keeps 53 tied inputs
+``eco_error_stop_hold_or_credit``   (new)        0.3         NAND2_0 to NOR2
+``eco_error_stop_open_or_retire``   (new)        0.2         NAND2_1 to NOR2
+``eco_error_stop_allow_n``          (new)        10.4        NOR2 to ``u_hold_sync._05_``
+=================================== ============ =========== ===============================================
 
 The sign-off's ``frozen`` check against the 1.3 DEF: ports, pins, pin order, outline, clock tree, placement, base
 layers and the layers M8, M9, V7 and V8 unchanged; cells added, removed, resized and moved 0; nets rerouted 8,
@@ -105,16 +105,42 @@ low). The top's own power at the workload is 17.15 mW, as in 1.3, and the worst 
 Own checks
 ----------
 
-``make checks-error-stop`` on the ECO with the sign-off run above: the floorplan and scan check passes (27 chains,
-14,536 flops as in 1.3, 48 spare flops left out), the placed-design check passes in both modes, every chain of the
-ECO's netlist with the tiles' shifts as traced, the four-state reset simulation passes on the patched RTL, the
-reference netlist and the ECO's layout netlist, and flat timing with the 1.3 tiles gives +29.21 ps setup and
-+8.33 ps hold.
+``make checks-error-stop`` in the release run: the floorplan and scan check passes (27 chains, 14,536 flops as in
+1.3, 48 spare flops left out), the placed-design check passes in both modes, every chain of the ECO's netlist
+shifts with the tiles' as traced (27 chains, 61 to 628 flops, 14,536 flops), the four-state reset simulation passes
+on the patched RTL, the reference netlist and the ECO's layout netlist, and flat timing with the 1.3 tiles gives
++29.30 ps setup and +8.33 ps hold (1.3: +28.68 and +8.33 ps; the setup path is the same, and its port budget's
+reference clock arrival is 0.6 ps earlier). The spare report counts 525 unused spares and the three used ones as
+listed, and the mask comparison lists M2 to M6 and V1 to V5.
+
+Region DRC
+----------
+
+``make drc-eco-region``, in ``make checks-error-stop`` of the release run, cut both GDS files to every changed metal and via shape with 2 um around it, one region of
+471.5 um² between x 118.7 and 204.3 um and y 93.0 and 112.0 um, and ran the kit's rule deck on each cut (258
+rules, about 5 minutes each):
+
+::
+
+   reference: 272853 shapes in the cut, 13469 markers, 258 rules run
+   eco: 272933 shapes in the cut, 13471 markers, 258 rules run
+   not judged: 4 new markers of V5.M6.AUX.2, a via rule that the router's vias break all over the release (358 in the release's cut)
+   PASS ECO region DRC: rename, no judged marker in the ECO's cut that the released cut lacks (13467 shared with it, 4 not judged, 2 of the release gone)
+
+The 13,467 shared markers come from the cut's own edges, which split cells and wires, and from the deck's rules
+that the released layout breaks as well. The four new ``V5.M6.AUX.2`` markers are the V5 vias of the new wires,
+each 24 by 32 nm at the end of an M6 stub, of the same form as the 358 in the release's cut; the sign-off leaves that
+rule unjudged as one that stock blocks break. The check failed on a copy of the 1.3 GDS with one 12 nm M3 square
+added (new ``M3.W.1`` and ``M3.A.1`` markers).
 
 Open
 ----
 
-- The sign-off's DRC draws a sample of the top's windows, so the ECO's wires were checked by the router's own
-  rules in the routing session and by the sign-off only where its draw fell.
+- The sign-off's DRC draws a sample of the top's windows. The ECO's wires were checked by the router's own rules
+  in the routing session, by the kit's deck on the changed region (above), and by the sign-off only where its draw
+  fell.
+- The path from ``err_retire`` to the APB's synchronizer, in shift mode at SS, lost 45 ps (+744.4 to +700.0 ps)
+  with the 84 um of new wire; it is the mode's worst setup path now and keeps 700 ps.
+- One seed of the testbench: the resume bound of five cycles was seen only up to 3.5.
 - The ECO's LEF and Liberty, written again from its database, differ from those of 1.3 only in the order of the
   supply pins and in the fifth digit of some table values; the views hand over the 1.3 files.

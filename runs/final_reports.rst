@@ -115,3 +115,34 @@ At the workload's power in its steady window (tile 4.35 mW, top 51.96 mW with th
    PASS IR drop: 1.525% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
 
 The maps of each rail are in doc/images (``ir_rename_tile_VDD.png`` and the like, drawn by ``make ir-maps`` from this run).
+
+Release 1.4: the ECO top
+------------------------
+
+These lines come from the sign-off run of ``rename_error_stop`` (``--release``) and the project's own checks on the ECO in the release run of release 1.4, commit 9585ee3 (runs/release.rst, section Release 1.4). The tile is that of release 1.3, file for file, and its lines above stand. Every line of the top that is not listed here reads as in release 1.3 above, to the last digit printed, except where a path of the new term or of the moved error nets now leads.
+
+::
+
+   setup/func/SS          0.033617  u_events.map_flags_write[0]$_SDFF_PP0_/QN to u_flags_free_list.free_count[8]$_SDFF_PP0_/D
+   hold/func/SS           0.022     u_events.dst_class_q[2]$_DFF_P_/QN to u_int_free_list.g_bank[5].g_row[8].stored_tag[7]$_SDFF_PP0_/SI
+   hold/func/FF           0.008327  u_events.map_flags_write[2]$_SDFF_PP0_/QN to u_events.map_flags_write[0]$_SDFF_PP0_/SI
+   setup/shift/SS         0.69996   u_events.err_retire$_SDFF_PP0_/QN to u_apb.u_err_retire_sync.stages[0]$_DFF_P_/D
+   setup/shift/FF         0.91835   u_reset.stages[2]$_DFF_P_/QN to u_apb.u_core_reset_sync.stages[0]$_DFF_P_/D
+   hold/shift/FF          0.008327  u_events.map_flags_write[2]$_SDFF_PP0_/QN to u_events.map_flags_write[0]$_SDFF_PP0_/SI
+
+The worst setup path in shift mode at SS is new: the ``err_retire`` net now also runs 84 um west to the spare NAND2, and the path from it to the APB's synchronizer lost 45 ps (0.74442 to 0.69996 ns); every path of it keeps more than 500 ps. The sign-off's frozen check against the 1.3 top: 0 cells added, removed, moved or resized; 8 nets rerouted; ports, pins, pin order, outline, clock tree, placement, base layers and M8, M9, V7, V8 unchanged.
+
+::
+
+   flat timing (make checks-error-stop): worst setup slack 29.30 ps and hold slack 8.33 ps in 4 sessions
+   clock tree, flat:   insertion 348.8 ps, skew 38.8 ps
+   top    clock_latency 0.3005 ns (SS)  clock_skew 0.0355 ns  port_skew/func/SS/clk 0.022937 ns (at most 0.05555)
+   top    slew/func/TT (clock)  59.315 ps (at most 60), spare_r0c00_SDFHx1_0/CLK
+   top    slew/func/SS          0 pins over; worst u_ingress.g_lane[5].u_lane_register.q[45]$_DFF_P_/D 0.2205 ns (at most 0.32)
+   top    capacitance/func/FF   0 pins over; worst input457/Y 9.577 fF (at most 23.04)
+   power at the peak workload: 51.963 mW for the block, 34.811 mW of it in the tiles, so the top's own 17.15 mW
+   top    drop/VDD  0.876 % (at most 1.8), 6.13 mV at u_ingress.g_lane[2].u_lane_register.q[41]$_DFF_P_ (159.381, 113.67)
+   top    drop/VSS  0.87571 % (at most 1.8), 6.13 mV at rebuffer7290 (261.792, 70.2)
+   PASS IR drop: 1.525% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
+
+The worst flat setup path is that of 1.3, from ``dec_valid`` to the ingress credit error flag, and its gates' delays are those of 1.3 within 0.1 ps. Its slack is 0.6 ps above 1.3's (28.68 ps) because the port budget of ``dec_valid`` refers to the latest clock arrival at a register, which is a tile's map flop at 324.65 ps in the ECO's session and a vector free-list flop at 325.27 ps in 1.3's. The drop is that of 1.3; the three used spares were already drawn at their leakage.

@@ -379,3 +379,41 @@ Its routed tile and top equal those of the development build file for file (fina
 The record rows of ``runs/signoff.csv``, against which the sign-off's ``record`` check holds later runs, were then written from that build (``signoff run --only size,placement,routing,power,slack --record`` of both levels): they now carry the 1.3 release figures, where the tile's had been those of release 1.0 and the top's those of the 1.2 candidate 1180dc7.
 
 The table of repair buffers has no column for hold repair on the detailed routes, which in release 1.2 added 1,048 buffers. That step repairs only below its margin of 7 ps (``TOP_ROUTED_HOLD_MARGIN``); on the routed top of 1.3 its own extraction read the worst hold at +8.07 ps and setup at +15.9 ps, and it added no buffer (the flow's detailed-route log of the release build). Hold repair on global routes added 1,798 buffers, against 1,414 in 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 9585ee3. It holds ``dec_ready`` low while an error bit of STATUS is set, made on the routed 1.3 top by a metal-only ECO from the top's spare cells (run record of the release 1.4 ECO). The 1.3 RTL, testbench and layout scripts are unchanged; the patched sources and the ECO are built by make after the 1.3 levels, and the configuration ``rename_error_stop`` signs the ECO off against its frozen 1.3 start.
+
+The release candidate before it, commit b320293, had a full release run: ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a fresh clone with an empty build folder under /var/cache, with the lock beside the clone. It took 71 minutes. Both levels gave SIGNOFF PASS with ``--release``, and the floorplan check, ``make checks`` and ``make checks-error-stop`` passed, but ``rename_error_stop`` failed its ``record`` check alone: a ``--release`` run needs the configuration's own rows in ``runs/signoff.csv``, and it had none. ``signoff run signoff/rename_error_stop.toml --record -j 8`` on that build (its own out folder) then passed, 30 checks in 23 minutes, and its 26 rows were committed in the release commit. Commit 5f2f861 between them added ``make drc-eco-region`` to ``make checks-error-stop``; the other commits between them change documents and records.
+
+The release run of 9585ee3 (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a fresh clone with an empty build folder under /var/cache, with the lock beside the clone) took 85 minutes, partly beside a CI run and a development ``make views``, and every step passed:
+
+::
+
+   rename_tile 0
+   rename 0
+   rename_error_stop 0
+   floorplan 0
+   checks 0
+   checks-error-stop 0
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rename_error_stop: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat timing: worst setup slack 28.68 ps and hold slack 8.33 ps in 4 sessions              (1.3 levels)
+   PASS flat timing: worst setup slack 29.30 ps and hold slack 8.33 ps in 4 sessions              (ECO)
+   PASS clock tree: insertion 348.8 ps (limit 600), skew 38.8 ps (limit 100) ...                  (both)
+   PASS IR drop: 1.525% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
+   PASS scan shift: 27 chains of rename shift as traced (61 to 628 flops, 14536 flops) from .../error_stop/6_final.odb, ...
+   PASS spare report: rename, 525 unused spares in 24 clusters and 3 used as expected, share 1.60%, worst reach 24.12 um
+   PASS mask comparison: rename, 10 masks change, all metal or via below M8 and V7: M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   not judged: 4 new markers of V5.M6.AUX.2, a via rule that the router's vias break all over the release (358 in the release's cut)
+   PASS ECO region DRC: rename, no judged marker in the ECO's cut that the released cut lacks (13467 shared with it, 4 not judged, 2 of the release gone)
+
+Each of the three sign-off reports says ``"release": true``; the ECO's ``record`` check held its 26 figures to the committed rows, and its ``frozen`` check found 0 cells added, removed, moved or resized and 8 nets rerouted, with ports, pins, pin order, outline, clock tree, placement, base layers and M8, M9, V7, V8 as in the 1.3 start. The floorplan check passed on the 1.3 top (98 passed) and on the ECO (98 passed). The top's sign-off gave +33.6 ps of setup at SS, +8.3 ps of hold at FF and +22.0 ps at SS in both modes, and 51.96 mW for the block, as the ECO's: the top's own power is 17.15 mW in both.
+
+The routed tile, the 1.3 top and the ECO top of this run equal those of the candidate's run and of a development build file for file (final DEF, netlist and parasitics compared with ``cmp``; GDS equal apart from their time stamps). A build of 644c392 in a clone of its own (``make pnr-all``) gave the tile's DEF, netlist, parasitics, LEF and Liberty and the 1.3 top's DEF and netlist byte for byte, and the GDS apart from time stamps, so the tile and the ECO's start are those of release 1.3.
+
+``make views THREADS=4`` on the development build (equal to the release build, as above) wrote the 18 files of the 1.3 levels and the ten of the ECO top in ``build/views/error_stop`` in 18 minutes; ``make views`` of 644c392 on its own build wrote the 1.3 set in 10 minutes. The tile's LEF, Liberty, netlist and parasitics are byte for byte those of 644c392, its GDS apart from time stamps, its standalone SDC files apart from the build path in their first comment line, and its spare list gains the columns ``state`` and ``function`` with every tile spare ``unused``. The ECO's spare list names the three used spares with their nets. ``make check-views-sdc`` passed on the four standalone constraints of the 1.3 levels and on the two of the ECO top, each with the same worst paths as the project's constraints. ``make eco-image`` drew the committed picture again with every pixel the same (ImageMagick ``compare -metric AE`` gave 0).
+
+``.ci/run`` on a fresh clone of 9585ee3 with an empty HOME passed in 381 seconds, beside the release run: the function checks of both levels, the bench of ``rename_error_stop`` on the patched sources, synthesis, the tile's flow through placement with its checks and both early sign-offs. The faults of the new checks (``spare-report-fault``, ``compare-masks-fault``, ``drc-eco-region-fault``, ``check-placed-error-stop-fault``) were run on the development build and each was caught; the rest of ``make check-faults`` was not run again for 1.4.

@@ -64,3 +64,7 @@ eco_signoff_dev_b320293,2026-12-21,b320293,rename_error_stop,sign-off (--record)
 release_candidate_b320293,2026-12-21,b320293,all,sign-off (--release),33.6,0,8.3,,0,4935,make signoff THREADS=8 SIGNOFF_ARGS=--release of a fresh clone in 71 minutes: rename_tile and rename SIGNOFF PASS; rename_error_stop 30 passed and record failed (no row of its own in runs/signoff.csv); floorplan check and make checks and make checks-error-stop pass; flat on the ECO +29.30/+8.33 ps
 record_b320293,2026-12-21,b320293,rename_error_stop,sign-off (--record),33.6,0,8.3,,0,4935,signoff run --record -j 8 on the candidate's build in 23 minutes: SIGNOFF PASS (30 passed); its 26 rows are the record of rename_error_stop in runs/signoff.csv
 drc_eco_region_5f2f861,2026-12-21,5f2f861,rename_error_stop,region DRC,,,,,0,,make drc-eco-region on the development build: one region of 471.5 um2 around every changed shape; kit deck on both cuts: no judged marker new; 4 new V5.M6.AUX.2 counted (358 in the release's cut); fault of a 12 nm M3 square caught
+ref_build_644c392,2026-12-21,644c392,both,build and views,,,,,,,make pnr-all then make views THREADS=4 in a clone at 644c392: tile DEF netlist SPEF LEF Liberty and the 1.3 top's DEF and netlist equal the 1.4 builds byte for byte; GDS apart from time stamps
+release_signoff_9585ee3,2026-12-21,9585ee3,all,sign-off (--release),33.6,0,8.3,,0,4935,release run: make signoff THREADS=8 SIGNOFF_ARGS=--release of a fresh clone in 85 minutes: rename_tile rename and rename_error_stop SIGNOFF PASS with --release (28 30 31 passed); floorplan check and make checks and make checks-error-stop pass; ECO flat +29.30/+8.33 ps; region DRC no new judged marker
+ci_9585ee3,2026-12-21,9585ee3,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 381 s beside the release run
+views_dev_b320293,2026-12-21,b320293,both,views,,,,,,,make views THREADS=4 on the development build (equal to the release build): 18 files and 10 of the ECO top in 18 minutes; check-views-sdc passes on all six standalone SDC files; tile views as 644c392's but GDS time stamps and SDC header path and the spare list's two new columns
