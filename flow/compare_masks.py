@@ -6,7 +6,8 @@ import collections
 import os
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
+
+from gds_files import GdsError, read_layer_map, read_layout
 
 THREADS = 4
 FIRST_POWER_METAL = 8
@@ -24,37 +25,6 @@ try:
     import klayout.db as db
 except ImportError:
     fail(["no klayout module in this Python, run the script with the one that has it"])
-
-
-def read_layer_map(path):
-    if not os.path.isfile(path):
-        fail([f"missing layer map {path}"])
-    try:
-        root = ElementTree.parse(path).getroot()
-    except ElementTree.ParseError as error:
-        fail([f"cannot read layer map {path}: {error}"])
-    names = {}
-    for entry in root.iter("properties"):
-        source = re.match(r"\s*(\d+)/(\d+)", entry.findtext("source") or "")
-        words = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", entry.findtext("name") or "").split()
-        if source and words:
-            names[int(source.group(1)), int(source.group(2))] = (words[0], " ".join(words[1:]))
-    if not names:
-        fail([f"no named layers in {path}"])
-    return names
-
-
-def read_layout(path, top_name):
-    if not os.path.isfile(path):
-        fail([f"missing {path}"])
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        fail([f"cannot read {path}: {error}"])
-    if layout.cell(top_name) is None:
-        fail([f"{path} has no cell {top_name}"])
-    return layout
 
 
 def mask_kind(name):
@@ -91,9 +61,12 @@ def main():
     parser.add_argument("--out", help="write the list of changed masks here as well")
     args = parser.parse_args()
 
-    names = read_layer_map(args.layers)
-    reference = read_layout(args.reference, args.top)
-    eco = read_layout(args.eco, args.top)
+    try:
+        names = read_layer_map(args.layers)
+        reference = read_layout(db, args.reference, args.top)
+        eco = read_layout(db, args.eco, args.top)
+    except GdsError as error:
+        fail([str(error)])
     if abs(reference.dbu - eco.dbu) > 1e-12:
         fail([f"database units differ: {reference.dbu} um in the reference, {eco.dbu} um in the ECO"])
 

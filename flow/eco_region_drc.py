@@ -16,6 +16,8 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 
+from gds_files import GdsError, read_layer_map, read_layout
+
 THREADS = 4
 MARGIN_UM = 2.0
 SHOWN = 20
@@ -36,37 +38,6 @@ try:
     import klayout.db as db
 except ImportError:
     fail(["no klayout module in this Python, run the script with the one that has it"])
-
-
-def layer_names(path):
-    if not os.path.isfile(path):
-        fail([f"missing layer map {path}"])
-    try:
-        root = ElementTree.parse(path).getroot()
-    except ElementTree.ParseError as error:
-        fail([f"cannot read layer map {path}: {error}"])
-    names = {}
-    for entry in root.iter("properties"):
-        source = re.match(r"\s*(\d+)/(\d+)", entry.findtext("source") or "")
-        words = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", entry.findtext("name") or "").split()
-        if source and words:
-            names[int(source.group(1)), int(source.group(2))] = words[0]
-    if not names:
-        fail([f"no named layers in {path}"])
-    return names
-
-
-def read_layout(path, top_name):
-    if not os.path.isfile(path):
-        fail([f"missing {path}"])
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        fail([f"cannot read {path}: {error}"])
-    if layout.cell(top_name) is None:
-        fail([f"{path} has no cell {top_name}"])
-    return layout
 
 
 def changed_region(reference, eco, top_name, names, store):
@@ -161,9 +132,12 @@ def main():
 
     if not os.path.isfile(args.deck):
         fail([f"missing rule deck {args.deck}"])
-    names = layer_names(args.layers)
-    reference = read_layout(args.reference, args.top)
-    eco = read_layout(args.eco, args.top)
+    try:
+        names = {key: name for key, (name, _) in read_layer_map(args.layers).items()}
+        reference = read_layout(db, args.reference, args.top)
+        eco = read_layout(db, args.eco, args.top)
+    except GdsError as error:
+        fail([str(error)])
     store = db.DeepShapeStore()
     store.threads = THREADS
     changed, layers = changed_region(reference, eco, args.top, names, store)
