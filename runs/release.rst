@@ -417,3 +417,5 @@ The routed tile, the 1.3 top and the ECO top of this run equal those of the cand
 ``make views THREADS=4`` on the development build (equal to the release build, as above) wrote the 18 files of the 1.3 levels and the ten of the ECO top in ``build/views/error_stop`` in 18 minutes; ``make views`` of 644c392 on its own build wrote the 1.3 set in 10 minutes. The tile's LEF, Liberty, netlist and parasitics are byte for byte those of 644c392, its GDS apart from time stamps, its standalone SDC files apart from the build path in their first comment line, and its spare list gains the columns ``state`` and ``function`` with every tile spare ``unused``. The ECO's spare list names the three used spares with their nets. ``make check-views-sdc`` passed on the four standalone constraints of the 1.3 levels and on the two of the ECO top, each with the same worst paths as the project's constraints. ``make eco-image`` drew the committed picture again with every pixel the same (ImageMagick ``compare -metric AE`` gave 0).
 
 ``.ci/run`` on a fresh clone of 9585ee3 with an empty HOME passed in 381 seconds, beside the release run: the function checks of both levels, the bench of ``rename_error_stop`` on the patched sources, synthesis, the tile's flow through placement with its checks and both early sign-offs. The faults of the new checks (``spare-report-fault``, ``compare-masks-fault``, ``drc-eco-region-fault``, ``check-placed-error-stop-fault``) were run on the development build and each was caught; the rest of ``make check-faults`` was not run again for 1.4.
+
+The commits after 9585ee3 change documents and records, except 37f46c2, which moves the file reading of ``make compare-masks`` and ``make drc-eco-region`` into one module; on the development build both gave the results above again, and both faults were caught.
