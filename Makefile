@@ -55,19 +55,17 @@ check-floorplan:
 TOP_PLACED = $(call pnr_results,rename)/3_place
 SIGNOFF_EXITS = $(SIGNOFF_OUT)/exits.txt
 
-# release 1.4 adds the ECO's sign-off and its own checks; SIGNOFF_ARGS=--release makes every run a release run
+# SIGNOFF_ARGS=--release makes every run a release run
 SIGNOFF_ARGS ?=
 
-signoff: pnr-all pnr-error-stop eco-synth
+signoff: pnr-all
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_EXITS)
 	signoff run signoff/rename_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "rename_tile $$?" >> $(SIGNOFF_EXITS)
 	signoff run signoff/rename.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "rename $$?" >> $(SIGNOFF_EXITS)
-	signoff run signoff/rename_error_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo "rename_error_stop $$?" >> $(SIGNOFF_EXITS)
 	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def \
 		--top-def $(TOP_PLACED).def; echo "floorplan $$?" >> $(SIGNOFF_EXITS)
 	$(MAKE) --no-print-directory checks; echo "checks $$?" >> $(SIGNOFF_EXITS)
-	$(MAKE) --no-print-directory checks-error-stop; echo "checks-error-stop $$?" >> $(SIGNOFF_EXITS)
 	cat $(SIGNOFF_EXITS)
 	! grep -v ' 0$$' $(SIGNOFF_EXITS) > /dev/null
 
@@ -136,7 +134,7 @@ spare-report-fault:
 	@$(call checks_fault,$(call spare_report,tests/cases/spare_gate_used.def,2),spare report: .*NAND2x1_0 is used .* but not in the expected list)
 	@$(call checks_fault,$(call spare_report,tests/cases/spare_gate_used.def,2,tests/cases/spare_gate_used.names),spare report: .*r0c01_NAND2x1_0 is in the expected list but unused)
 
-# pins and outline of both levels against a release 1.2 build
+# pins and outline of both levels against an earlier build (release 1.5: a build of release 1.3)
 PINS_REFERENCE ?=
 PINS_TILE_LEF ?= $(call pnr_results,rename_tile)/rename_tile.lef
 PINS_TOP_DEF ?= $(PNR_TOP_ECO)/6_final.def
@@ -145,7 +143,7 @@ compare_pins = $(PYTHON) flow/compare_pins.py $(1) $(2)
 .PHONY: compare-pins compare-pins-fault
 
 compare-pins:
-	@test -n "$(PINS_REFERENCE)" || { echo "FAIL pin comparison: PINS_REFERENCE is empty, set it to the folder of a release 1.2 build"; exit 1; }
+	@test -n "$(PINS_REFERENCE)" || { echo "FAIL pin comparison: PINS_REFERENCE is empty, set it to the build folder of the release to compare with"; exit 1; }
 	status=0; \
 	$(call compare_pins,$(PINS_REFERENCE)/pnr/rename_tile/results/asap7/rename_tile/base/rename_tile.lef,$(PINS_TILE_LEF)) || status=1; \
 	$(call compare_pins,$(PINS_REFERENCE)/pnr/rename/results/asap7/rename/eco/6_final.def,$(PINS_TOP_DEF)) || status=1; \
@@ -156,59 +154,13 @@ compare-pins-fault:
 	@$(call checks_fault,$(call compare_pins,tests/cases/pins_reference.lef,tests/cases/pins_clk_moved.lef),pin comparison: .*difference)
 	@$(call checks_fault,$(call compare_pins,tests/cases/pins_reference.def,tests/cases/pins_pready_moved.def),pin comparison: .*difference)
 
-# masks of the top that a metal-only ECO changes, against the release 1.3 GDS
-MASKS_REFERENCE ?= $(PNR_TOP_ECO)/6_final.gds
-MASKS_ECO ?= $(PNR_ERROR_STOP)/6_final.gds
-MASKS_BUILD ?= build/masks
-MASKS_LAYERS ?= $(CHECKS_PLATFORM)/KLayout/asap7.lyp
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-compare_masks = $(KLAYOUT_PYTHON) flow/compare_masks.py $(1) $(2) --top rename --layers $(MASKS_LAYERS) --out $(3)
-
-.PHONY: compare-masks compare-masks-fault
-
-compare-masks:
-	$(call compare_masks,$(MASKS_REFERENCE),$(MASKS_ECO),$(MASKS_BUILD)/changed.txt)
-
-# copies of the reference with one logic cell of the top moved by a site, which must fail, and with one wire
-# added on M3, which must pass with M3 alone listed
-MASKS_FAULT = $(MASKS_BUILD)/fault
-
-compare-masks-fault:
-	rm -rf $(MASKS_FAULT)
-	mkdir -p $(MASKS_FAULT)
-	$(KLAYOUT_PYTHON) tests/cases/masks_fault.py $(MASKS_REFERENCE) $(MASKS_FAULT)/moved.gds --top rename --fault moved
-	$(KLAYOUT_PYTHON) tests/cases/masks_fault.py $(MASKS_REFERENCE) $(MASKS_FAULT)/m3.gds --top rename --fault m3
-	@$(call checks_fault,$(call compare_masks,$(MASKS_REFERENCE),$(MASKS_FAULT)/moved.gds,$(MASKS_FAULT)/moved.txt),mask comparison: rename: instance .* in the reference)
-	$(call compare_masks,$(MASKS_REFERENCE),$(MASKS_FAULT)/m3.gds,$(MASKS_FAULT)/m3.txt)
-	@test "$$(grep -v -e '^#' -e '^mask ' $(MASKS_FAULT)/m3.txt | awk '{print $$1, $$2}')" = "M3 30/0" \
-		|| { echo "FAIL mask comparison: the added wire is not listed as M3 alone in $(MASKS_FAULT)/m3.txt"; exit 1; }
-	@echo "wire on M3 listed alone"
-
-# the kit's rule deck on the region that the ECO changed, in both GDS files; a marker of the ECO's clip that the
-# released clip lacks fails
-DRC_DECK ?= $(CHECKS_PLATFORM)/drc/asap7.lydrc
-eco_region_drc = $(KLAYOUT_PYTHON) flow/eco_region_drc.py $(1) $(2) --top rename --layers $(MASKS_LAYERS) \
-	--deck $(DRC_DECK) --out $(3)
-
-.PHONY: drc-eco-region drc-eco-region-fault
-
-drc-eco-region:
-	$(call eco_region_drc,$(MASKS_REFERENCE),$(MASKS_ECO),$(MASKS_BUILD)/drc)
-
-# a copy of the reference with one M3 square of 12 nm, below the layer's width and area
-drc-eco-region-fault:
-	rm -rf $(MASKS_FAULT)/drc
-	mkdir -p $(MASKS_FAULT)/drc
-	$(KLAYOUT_PYTHON) tests/cases/masks_fault.py $(MASKS_REFERENCE) $(MASKS_FAULT)/narrow.gds --top rename --fault narrow
-	@$(call checks_fault,$(call eco_region_drc,$(MASKS_REFERENCE),$(MASKS_FAULT)/narrow.gds,$(MASKS_FAULT)/drc),ECO region DRC: .*new marker)
-
-CHECKS_FAULTS += spare-report-fault compare-pins-fault check-placed-error-stop-fault compare-masks-fault drc-eco-region-fault
+CHECKS_FAULTS += spare-report-fault compare-pins-fault
 CHECKS_ALL += spare-report
 
 # hand-off views
 VIEWS = build/views
 
-# the top's last database is its ECO variant
+# the top's last database is its layout variant eco, the scripted stage on the routed top (leaf clock buffers' Vt, net names)
 view_results = $(if $(filter rename,$(1)),$(PNR_TOP_ECO),$(call pnr_results,$(1)))
 
 define view_level
@@ -219,33 +171,14 @@ define view_level
 	$(PYTHON) flow/spare_report.py $(call view_results,$(1))/6_final.def --lef $(CHECKS_CELL_LEFS) --csv $(VIEWS)/$(1)_spares.csv
 endef
 
-views: pnr-all pnr-error-stop
+views: pnr-all
 	$(MAKE) --no-print-directory views-abstract
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(call view_level,rename_tile)
 	$(call view_level,rename)
 	$(MAKE) --no-print-directory views-sdc
-	$(MAKE) --no-print-directory views-error-stop
-	ls -l $(VIEWS) $(VIEWS_ERROR_STOP)
-
-# release 1.4: the ECO top's layout, netlist, parasitics, constraints and spare list; its LEF and Liberty are those of
-# release 1.3, since ports, pins, outline and every path through a port stay as they were
-VIEWS_ERROR_STOP = $(VIEWS)/error_stop
-
-.PHONY: views-error-stop
-
-views-error-stop:
-	rm -rf $(VIEWS_ERROR_STOP)
-	mkdir -p $(VIEWS_ERROR_STOP)
-	cp $(PNR_ERROR_STOP)/6_final.gds $(VIEWS_ERROR_STOP)/rename.gds
-	cp $(PNR_ERROR_STOP)/6_final.def $(VIEWS_ERROR_STOP)/rename.def
-	cp $(PNR_ERROR_STOP)/6_final.v $(VIEWS_ERROR_STOP)/rename.v
-	cp $(PNR_ERROR_STOP)/6_final.spef $(VIEWS_ERROR_STOP)/rename.spef
-	cp $(PNR_TOP_ECO)/rename.lef $(PNR_TOP_ECO)/rename_slow.lib $(PNR_TOP_ECO)/rename_fast.lib $(VIEWS_ERROR_STOP)/
-	$(PYTHON) flow/spare_report.py $(PNR_ERROR_STOP)/6_final.def --lef $(CHECKS_CELL_LEFS) --csv $(VIEWS_ERROR_STOP)/rename_spares.csv
-	$(MAKE) --no-print-directory views-sdc VIEWS=$(VIEWS_ERROR_STOP) VIEWS_TOP_RESULTS=$(PNR_ERROR_STOP) VIEWS_LEVELS=rename \
-		VIEWS_SDC_BUILD=build/views_sdc_error_stop
+	ls -l $(VIEWS)
 
 # mode constraints with the port budgets' reference pins written out, so that they load without the sign-off helper
 STA ?= sta
@@ -302,7 +235,7 @@ check-views-sdc-fault:
 
 # CI: the function checks beside the tile's flow through placement and the checks on it
 CI_LANES ?= 4
-CI_STEPS = model function-rename_tile function-rename bench-rename_error_stop synth pnr-tile-place check-placed check-floorplan \
+CI_STEPS = model function-rename_tile function-rename synth pnr-tile-place check-placed check-floorplan \
 	equivalence-placed early-rename_tile early-rename check-cases
 
 ci:
@@ -328,77 +261,3 @@ ci-step-%:
 	printf '%-20s %-5s %5d s\n' $* $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/steps.txt; \
 	if [ $$status != 0 ]; then tail -n 30 $(CI_BUILD)/$*.log; fi; \
 	exit $$status
-
-# release 1.4 (error stop, a metal-only ECO of the release 1.3 top): the patches of eco/error_stop applied to a
-# copy of the released RTL, testbench and model; rtl/, tb/ and model/ stay those of release 1.3
-ECO_BUILD ?= build/eco/error_stop
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/error_stop/*.patch))
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_RTL_PACKAGE = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_PACKAGE))
-
-include tools/eco.mk
-
-.PHONY: eco-src bench-rename_error_stop function-rename_error_stop lock-rename_error_stop
-
-eco-src: $(ECO_SRC)/applied.txt
-
-# the copy is patched beside the last one and then synced by content, so that a file the patches leave as it
-# was keeps its date and what is built from it stays
-$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
-	rm -rf $(ECO_BUILD)/src.new
-	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
-	cp -r rtl tb model $(ECO_BUILD)/src.new/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD)/src.new < $$patch || exit 1; echo $$patch >> $(ECO_BUILD)/src.new/applied.txt; done
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
-
-$(ECO_RTL_FILES): $(ECO_SRC)/applied.txt ;
-
-# the ECO's configuration checks its own sources and runs the patched testbench on the patched RTL
-lock-rename_error_stop: eco-src
-	signoff run signoff/rename_error_stop.toml --only lock --out $(SIGNOFF_OUT)/rename_error_stop.lock
-
-bench-rename_error_stop: eco-src
-	signoff run signoff/rename_error_stop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-		--out $(SIGNOFF_OUT)/rename_error_stop.bench
-
-function-rename_error_stop: eco-src
-	signoff run signoff/rename_error_stop.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(SIGNOFF_OUT)/rename_error_stop.function
-
-# picture of the ECO's region: its wires by layer, the spares that it uses (red) and the cells that it joins (blue)
-ECO_IMAGE_AREA = 112.4 90.5 208.6 114.2
-ECO_IMAGE_CELLS = u_hold_sync.stages[1]$$_DFF_P_ u_ingress.err_credit$$_SDFF_PP0_ u_cond_block.err_open$$_SDFF_PP0_ \
-	u_events.err_retire$$_SDFF_PP0_ u_hold_sync._05_
-
-.PHONY: eco-image
-
-eco-image:
-	mkdir -p $(ECO_BUILD)
-	IMAGE_AREA="$(ECO_IMAGE_AREA)" IMAGE_DEF=$(PNR_ERROR_STOP)/6_final.def IMAGE_TILE_LEF=$(PNR_TILE_RESULTS)/rename_tile.lef \
-		IMAGE_WIDTH=1600 IMAGE_PNG=$(ECO_BUILD)/cells.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init eco/error_stop/cells_image.tcl > $(ECO_BUILD)/image.log 2>&1 || { tail $(ECO_BUILD)/image.log; exit 1; }
-	convert $(ECO_BUILD)/cells.png -fill white -colorize 55% $(ECO_BUILD)/faded.png
-	$(PYTHON) eco/error_stop/mark.py $(ECO_BUILD)/faded.png --def $(PNR_ERROR_STOP)/6_final.def --area $(ECO_IMAGE_AREA) \
-		--nets $(PNR_ERROR_STOP)/eco_nets.txt --spares $(PNR_ERROR_STOP)/eco_spares.txt --cells $(foreach cell,$(ECO_IMAGE_CELLS),'$(cell)') \
-		--out $(ECO_BUILD)/marked.png
-	convert $(ECO_BUILD)/marked.png -resize 1000x -colors 32 PNG8:doc/images/eco_error_stop.png
-
-# the own checks on the ECO: the top's variant error_stop, its sign-off folder, the patched RTL and the reference
-# netlist, in a build folder of their own
-CHECKS_ERROR_STOP_BUILD ?= build/checks_error_stop
-ECO_SIGNOFF ?= rename_error_stop
-CHECKS_ERROR_STOP = CHECKS_BUILD=$(CHECKS_ERROR_STOP_BUILD) CHECKS_TOP_VARIANT=error_stop CHECKS_FLAT_TOP_VARIANT=error_stop \
-	CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS_TOP_SYNTH=$(ECO_SYNTH) CHECKS_RTL_PACKAGE=$(ECO_RTL_PACKAGE) \
-	CHECKS_RTL_FILES="$(ECO_RTL_FILES)" SPARE_TOP_DEF=$(PNR_ERROR_STOP)/6_final.def SPARE_TOP_USED=eco/error_stop/spares_used.txt
-
-.PHONY: checks-error-stop check-floorplan-error-stop
-
-checks-error-stop:
-	@$(call checks_each,check-floorplan-error-stop check-placed-error-stop compare-masks drc-eco-region)
-	@$(MAKE) --no-print-directory $(CHECKS_ERROR_STOP) checks
-
-check-floorplan-error-stop:
-	$(PYTHON) flow/check_floorplan.py --floorplan $(PNR_FLOORPLAN)/floorplan.json --tile-def $(TILE_PLACED).def \
-		--top-def $(PNR_ERROR_STOP)/6_final.def

@@ -36,7 +36,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=flush", "+test=reset", "+test=drain", "+test=envelope", "+test=wakeup", "+test=apb", "+test=free"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=flush", "+test=reset", "+test=drain", "+test=envelope", "+test=wakeup", "+test=apb", "+test=free", "+test=error_stop"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rename_model.py",

@@ -300,6 +300,7 @@ class RenameModel:
         self.in_reset = False
 
         outputs = self.outputs()
+        stopped = bool(self.errors)
         accepted = bool(self.dec_ready and inputs.get("dec_valid", 0))
         flush = bool(inputs.get("fl_valid", 0))
         credit = bool(inputs.get("dsp_credit", 0))
@@ -389,9 +390,11 @@ class RenameModel:
 
         # next dec_ready
         # a copy in its last beat no longer holds dec_ready, which is then
-        # high again nine cycles after the flush
+        # high again nine cycles after the flush. Since release 1.4 the error
+        # bits hold it low as they stood at the start of this step, so one more
+        # group is accepted in the first cycle in which a new bit reads as set.
         running = self.copy_beat is not None and self.copy_beat < RESTORE_BEATS - 1
-        ready = not (self.ctrl & HOLD or flush or self.flush_reg or running)
+        ready = not (self.ctrl & HOLD or stopped or flush or self.flush_reg or running)
         for register_class in range(3):
             if counts[register_class] - taken[register_class] - WINDOW * accepted < WINDOW:
                 ready = False

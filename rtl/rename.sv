@@ -245,6 +245,8 @@ module rename
     .flags_free_count(flags_free_count),
     .err_clear(err_clear),
     .err_credit(err_credit),
+    .err_open(err_open),
+    .err_retire(err_retire),
     .in_valid(in_valid),
     .in_lane_valid(in_lane_valid),
     .in_dst_write(in_dst_write),

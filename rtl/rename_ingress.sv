@@ -37,6 +37,8 @@ module rename_ingress
   input  logic [8:0] flags_free_count,
   input  logic err_clear,
   output logic err_credit,
+  input  logic err_open,
+  input  logic err_retire,
 
   // IN register, group control
   output logic in_valid,
@@ -222,8 +224,9 @@ module rename_ingress
     end
   end
 
-  // dec_ready for the next cycle, with and without a group accepted now
-  assign allow = ~hold & ~fl_valid & ~flush_q & ~copy_busy;
+  // dec_ready for the next cycle, with and without a group accepted now; a recorded protocol error stops
+  // renaming as HOLD does, until ERR_CLEAR or a core reset clears it (release 1.4)
+  assign allow = ~hold & ~err_open & ~err_retire & ~err_credit & ~fl_valid & ~flush_q & ~copy_busy;
 
   assign idle_ok = (int_free_count >= 9'(in_int_count) + 9'(NUM_LANES))
                  & (vec_free_count >= 9'(in_vec_count) + 9'(NUM_LANES))

@@ -150,6 +150,7 @@ package rename_tb_pkg;
     bit hold;
     bit err_clear;
     longint err_change_cycle;
+    longint err_edge [3];
 
     // timing of events
     longint last_flush;
@@ -317,21 +318,42 @@ package rename_tb_pkg;
         return;
       case (which)
         0: begin
-          if (!err_open)
+          // the core finds a nested opener in the group's cycle 1, one cycle after this model
+          if (!err_open) begin
             err_change_cycle = cycle;
+            err_edge[0] = cycle + 1;
+          end
           err_open = 1;
         end
         1: begin
-          if (!err_retire)
+          if (!err_retire) begin
             err_change_cycle = cycle;
+            err_edge[1] = cycle;
+          end
           err_retire = 1;
         end
         default: begin
-          if (!err_credit)
+          if (!err_credit) begin
             err_change_cycle = cycle;
+            err_edge[2] = cycle;
+          end
           err_credit = 1;
         end
       endcase
+    endfunction
+
+    function void clear_errors(longint cycle);
+      if (err_open || err_retire || err_credit)
+        err_change_cycle = cycle;
+      err_open = 0;
+      err_retire = 0;
+      err_credit = 0;
+    endfunction
+
+    // release 1.4: an error bit set at the end of cycle e holds dec_ready low from cycle e + 2
+    function bit error_stop(longint cycle);
+      return (err_open && err_edge[0] <= cycle - 2) || (err_retire && err_edge[1] <= cycle - 2) ||
+             (err_credit && err_edge[2] <= cycle - 2);
     endfunction
 
     function bit [7:0] pop_tag(int k);
@@ -609,13 +631,8 @@ package rename_tb_pkg;
       for (int k = 0; k < 3; k++)
         pushes_prev[k] = pushes_now[k];
 
-      if (err_clear) begin
-        if (err_open || err_retire || err_credit)
-          err_change_cycle = cycle;
-        err_open = 0;
-        err_retire = 0;
-        err_credit = 0;
-      end
+      if (err_clear)
+        clear_errors(cycle);
 
       // dec_ready for the next cycle, low until nine cycles after the last flush
       next_rule = !in.flush && !in_copy(cycle + 1) && rule_free && rule_credit;
