@@ -138,3 +138,31 @@ check-flat-timing-spare-fault: check-spare-fault-case
 		--func-sdc constraints/rename_func.sdc --shift-sdc constraints/rename_shift.sdc --modes shift --corners slow \
 		--pnr $(CHECKS_SPARE_FAULT)/pnr --signoff $(CHECKS_SPARE_FAULT)/signoff --top-signoff $(CHECKS_TOP_SIGNOFF) \
 		--top-variant $(CHECKS_FLAT_TOP_VARIANT),flat timing: 1 faults)
+
+# timing under coupling of the routed tile, the routed top with the tiles' views, and both flat (release 1.5): each
+# level extracted with its couplings kept, then timed in both modes, setup at SS and hold at FF and SS, with
+# coupling capacitance as ground and with the layout tool's coupling model (checks/crosstalk.py)
+CHECKS_CROSSTALK_JOBS ?= 4
+CHECKS_CROSSTALK_TILE = $(call checks_results,rename_tile)
+CHECKS_CROSSTALK_ARGS = --tool "laypnr -exit -no_init -threads 2" --jobs $(CHECKS_CROSSTALK_JOBS) \
+	--extract-script tools/crosstalk_extract.tcl --timing-script tools/crosstalk_timing.tcl --platform $(CHECKS_PLATFORM) \
+	--tile-views $(CHECKS_CROSSTALK_TILE) --top-layer-rc flow/rename/layer_rc.tcl
+
+.PHONY: check-crosstalk check-crosstalk-fault
+
+check-crosstalk:
+	$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
+		--top-db $(call checks_results,rename)/6_final.odb --out $(CHECKS_BUILD)/crosstalk
+
+# the tile timed on a copy of the check's extraction whose couplings are written as capacitance to ground
+CHECKS_CROSSTALK_FAULT = $(CHECKS_BUILD)/crosstalk_fault
+
+check-crosstalk-fault:
+	rm -rf $(CHECKS_CROSSTALK_FAULT)
+	$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
+		--top-db $(call checks_results,rename)/6_final.odb --scopes tile --extract-only --out $(CHECKS_CROSSTALK_FAULT)/clean
+	$(PYTHON) tests/cases/spef_grounded.py $(CHECKS_CROSSTALK_FAULT)/clean/extraction/rename_tile.spef \
+		$(CHECKS_CROSSTALK_FAULT)/grounded.spef
+	@$(call checks_fault,$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
+		--top-db $(call checks_results,rename)/6_final.odb --tile-spef $(CHECKS_CROSSTALK_FAULT)/grounded.spef --scopes tile \
+		--modes func --corners slow --out $(CHECKS_CROSSTALK_FAULT)/run,crosstalk: tile_func_slow: the coupled capacitance of rename_tile reads 0.0 fF)

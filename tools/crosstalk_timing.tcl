@@ -1,40 +1,283 @@
-# timing of the routed top with the layout tool's model of switching neighbours, beside its plain timing
-# The sign-off times the extracted layout with coupling capacitance taken as grounded, and no check of the
-# specification looks at crosstalk. Release 1.2 turned off the tool's buffering against crosstalk into and over the
-# tiles, so this report stands in: the worst setup and hold of each corner in functional mode, first plain, then
-# with the aim's coupling terms alone (set_signoff_aim with its fitted factors off), on the flow's extraction.
-# XTALK_ODB, XTALK_SPEF, XTALK_SDC, XTALK_REPORT
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(XTALK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(XTALK_SDC)
-read_spef $::env(XTALK_SPEF)
-set_propagated_clock [all_clocks]
+# one session of make check-crosstalk: a level, or both levels flat, in one mode at one corner, timed on the check's
+# extraction (couplings kept by pairs of nets) first with coupling capacitance as ground ("plain") and then under
+# coupling ("coupled"):
+# - data nets by the layout tool's coupling model, set_signoff_aim with its coupling terms alone
+#   (set_signoff_parts -fitted_terms 0 -layout 0), in which neighbours put late edges off and hasten early ones;
+# - clock nets, which that model leaves as they are, by their own couplings read twice: on the late side each
+#   coupling counts twice (every neighbour switching against the edge), on the early side not at all (every neighbour
+#   switching with it), so that a launching clock is late and a capturing clock early for setup, and the reverse
+#   for hold, with the common part of both trees given back by reconvergence pessimism removal.
+#
+# XT_LEFS, XT_LIBS, XT_NETLISTS, XT_TOP    cells' and blocks' LEF, the corner's Liberty, netlists, top module
+# XT_SPEF, XT_CLOCK_SPEF                   the top module's parasitics, and those of its clock nets alone
+# XT_BLOCK, XT_BLOCK_SPEF, XT_BLOCK_CLOCK_SPEF
+#                                          flat: the block's module and its parasitics, read into each instance
+# XT_SDC, XT_CHECKS, XT_CLOCK              constraints; max and/or min; the clock whose register paths show the sides
+# XT_PATHS                                 worst paths of each check whose stages are compared
+# XT_FIGURES, XT_REPORT                    lines for the check's judge, and paths in full
+foreach lef $::env(XT_LEFS) {
+  read_lef $lef
+}
+foreach library $::env(XT_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(XT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(XT_TOP)
 
-proc worst_line { label } {
-  set line $label
-  foreach scene {slow fast} {
-    foreach {check min_max} {setup max hold min} {
-      set worst ""
-      foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1] {
-        set slack [get_property $path slack]
-        if { $worst eq "" || $slack < $worst } { set worst $slack }
-      }
-      if { $worst eq "" } {
-        utl::error FLW 995 "no $check path at $scene"
-      }
-      append line [format " %s %s %.1f" $scene $check $worst]
-    }
+set blocks {}
+if { [info exists ::env(XT_BLOCK)] && $::env(XT_BLOCK) ne "" } {
+  set blocks [get_cells -filter "ref_name == $::env(XT_BLOCK)" *]
+  if { ![llength $blocks] } {
+    utl::error FLW 960 "no instance of $::env(XT_BLOCK) in $::env(XT_TOP)"
   }
-  return $line
 }
 
-set channel [open $::env(XTALK_REPORT) w]
-puts $channel [worst_line "plain:"]
-set_signoff_aim
-set_signoff_parts -fitted_terms 0 -layout 0
-puts $channel [worst_line "coupling:"]
-close $channel
-report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 1
+# args: read_spef's options for the clock files; the block's files go into each instance
+proc read_parasitics { clocks_only args } {
+  foreach block $::blocks {
+    set file [expr { $clocks_only ? $::env(XT_BLOCK_CLOCK_SPEF) : $::env(XT_BLOCK_SPEF) }]
+    read_spef -keep_capacitive_coupling {*}$args -path [get_full_name $block] $file
+  }
+  read_spef -keep_capacitive_coupling {*}$args [expr { $clocks_only ? $::env(XT_CLOCK_SPEF) : $::env(XT_SPEF) }]
+}
+
+read_parasitics 0
+set ::clock_tree_built 1
+read_sdc $::env(XT_SDC)
+set_propagated_clock [all_clocks]
+
+proc coupled_on {} {
+  read_parasitics 1 -max -coupling_reduction_factor 2
+  read_parasitics 1 -min -coupling_reduction_factor 0
+  set_signoff_aim
+  set_signoff_parts -fitted_terms 0 -layout 0
+}
+
+proc coupled_off {} {
+  set_signoff_aim -off
+  set_signoff_parts -reset
+  read_parasitics 1
+}
+
+set figures [open $::env(XT_FIGURES) w]
+set report [open $::env(XT_REPORT) w]
+set unit 1e-12
+
+# wire and coupled capacitance of all nets, the blocks' by their paths included
+with_output_to_variable text { report_net_couplings -digits 4 }
+if { ![regexp {Wires have ([0-9.eE+-]+) fF, coupled ([0-9.eE+-]+)} $text -> wire_sum coupled_sum] } {
+  utl::error FLW 961 "no sums in report_net_couplings: $text"
+}
+puts $figures [format "coupling %s %.1f %.1f %d" $::env(XT_TOP) $wire_sum $coupled_sum [llength $blocks]]
+
+proc worst { min_max } {
+  with_output_to_variable text { report_worst_slack -$min_max -digits 3 }
+  set value [lindex $text end]
+  if { ![string is double -strict $value] } {
+    utl::error FLW 962 "report_worst_slack -$min_max gave '$text'"
+  }
+  return $value
+}
+
+proc failing { min_max } {
+  return [find_timing_paths -path_delay $min_max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# the pins of a path, each with its edge, and their arrivals
+proc path_points { path_end } {
+  set points {}
+  foreach point [$path_end points] {
+    lappend points [list [get_full_name [$point pin]] [$point edge] [$point arrival]]
+  }
+  return $points
+}
+
+# the same path timed again: from its start (a port, or a register by its output) through each pin on the same
+# edge to its end
+proc same_path { min_max points } {
+  set args {}
+  set last [expr { [llength $points] - 1 }]
+  for { set index 0 } { $index <= $last } { incr index } {
+    lassign [lindex $points $index] pin edge
+    set direction [expr { $edge eq "^" ? "rise" : "fall" }]
+    if { $index == 0 } {
+      if { [llength [get_ports -quiet $pin]] } {
+        lappend args -${direction}_from $pin
+      } else {
+        lappend args -from [get_cells -of_objects [get_pins $pin]] -${direction}_through $pin
+      }
+    } elseif { $index == $last } {
+      lappend args -${direction}_to $pin
+    } else {
+      lappend args -${direction}_through $pin
+    }
+  }
+  set found [lindex [find_timing_paths -path_delay $min_max {*}$args] 0]
+  if { $found eq "" } {
+    return ""
+  }
+  set found_pins [lmap point [path_points $found] { lindex $point 0 }]
+  if { $found_pins ne [lmap point $points { lindex $point 0 }] } {
+    utl::error FLW 965 "the path from [lindex $points 0 0] to [lindex $points end 0] was timed again on other pins"
+  }
+  return $found
+}
+
+# launching clock, data and capturing clock of a path end: the launching clock's arrival at the register's clock
+# pin (0 from a port, whose delay counts from its reference pin), the time from there to the end, the capturing
+# clock's latency and the pessimism given back
+proc sides { min_max path_end } {
+  set points [$path_end points]
+  set start [lindex $points 0]
+  set launch 0.0
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -quiet -of_objects [$start pin]]]/CLK]
+  if { [llength $clock_pin] } {
+    set launch [expr { [get_property $clock_pin arrival_${min_max}_rise] * $::unit }]
+  }
+  set end [[lindex $points end] arrival]
+  if { [llength $clock_pin] } {
+    set data [expr { $end - $launch }]
+  } else {
+    set data [expr { $end - [$start arrival] }]
+  }
+  return [list $launch $data [$path_end target_clk_delay] [$path_end check_crpr] [$path_end slack]]
+}
+
+
+proc ps { value } {
+  return [format %.3f [expr { $value / $::unit }]]
+}
+
+set checks $::env(XT_CHECKS)
+foreach min_max $checks {
+  set plain_ws($min_max) [worst $min_max]
+  set plain_failing($min_max) [llength [failing $min_max]]
+}
+coupled_on
+# every end that fails under coupling, with its start
+foreach min_max $checks {
+  set coupled_ws($min_max) [worst $min_max]
+  set ends [failing $min_max]
+  set coupled_failing($min_max) [llength $ends]
+  foreach path_end $ends {
+    puts $figures "fail $min_max [ps [$path_end slack]] [get_full_name [[lindex [$path_end points] 0] pin]] [get_full_name [$path_end pin]]"
+  }
+}
+foreach min_max $checks {
+  puts $figures [format "slack %s %.3f %.3f %d %d" $min_max $plain_ws($min_max) $coupled_ws($min_max) \
+    $plain_failing($min_max) $coupled_failing($min_max)]
+}
+
+# the worst paths under coupling, their stages against the same paths timed plain, and the worst path between
+# registers for the sides that each timing moved
+foreach min_max $checks {
+  set ends [find_timing_paths -path_delay $min_max -group_path_count $::env(XT_PATHS) -endpoint_path_count 1 -sort_by_slack]
+  set kept {}
+  foreach path_end $ends {
+    lappend kept [list [path_points $path_end] [sides $min_max $path_end]]
+    foreach point [$path_end points] {
+      set object [$point pin]
+      if { [llength [get_pins -quiet [get_full_name $object]]] && [get_property $object direction] ne "output" } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $object]
+      if { [llength $net] } {
+        set victims([get_full_name $net]) 1
+      }
+    }
+  }
+  set registers ""
+  foreach path_end [find_timing_paths -path_delay $min_max -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if { [$path_end path_group_name] eq $::env(XT_CLOCK) } {
+      set registers $path_end
+      break
+    }
+  }
+  set register_points {}
+  if { $registers ne "" } {
+    set register_points [path_points $registers]
+    set register_sides [sides $min_max $registers]
+    with_output_to_variable text { report_checks -path_delay $min_max -from [get_cells -of_objects [get_pins [lindex $register_points 0 0]]] \
+      -to [lindex $register_points end 0] -format full_clock_expanded -digits 1 -fields {cap slew} }
+    puts $report "coupled, $min_max, worst between registers:\n$text"
+  }
+  with_output_to_variable text { report_checks -path_delay $min_max -format full_clock_expanded -digits 1 -fields {cap slew} }
+  puts $report "coupled, $min_max, worst:\n$text"
+
+  coupled_off
+  if { [llength $register_points] } {
+    set plain_registers [same_path $min_max $register_points]
+    if { $plain_registers eq "" } {
+      utl::error FLW 963 "the register path from [lindex $register_points 0 0] to [lindex $register_points end 0] is not found without coupling"
+    }
+    set line "sides $min_max"
+    foreach plain_side [sides $min_max $plain_registers] coupled_side $register_sides {
+      append line " [ps $plain_side] [ps $coupled_side]"
+    }
+    puts $figures "$line [lindex $register_points 0 0] [lindex $register_points end 0]"
+    with_output_to_variable text { report_checks -path_delay $min_max -from [get_cells -of_objects [get_pins [lindex $register_points 0 0]]] \
+      -to [lindex $register_points end 0] -format full_clock_expanded -digits 1 -fields {cap slew} }
+    puts $report "plain, $min_max, worst between registers under coupling:\n$text"
+  }
+  foreach item $kept {
+    lassign $item points coupled_sides
+    set path_end [same_path $min_max $points]
+    if { $path_end eq "" } {
+      puts $figures "lost $min_max [lindex $points 0 0] [lindex $points end 0]"
+      continue
+    }
+    set plain_points [path_points $path_end]
+    set plain_sides [sides $min_max $path_end]
+    puts $figures "path $min_max [ps [lindex $plain_sides 4]] [ps [lindex $coupled_sides 4]] [ps [lindex $plain_sides 0]] \
+[ps [lindex $coupled_sides 0]] [ps [lindex $plain_sides 2]] [ps [lindex $coupled_sides 2]] [lindex $points 0 0] [lindex $points end 0]"
+    # each net's stage: its driver's arc and its wire, from the driver's input to the next pin on the path
+    set count [llength $points]
+    for { set index 0 } { $index < $count - 1 } { incr index } {
+      set pin [lindex $points $index 0]
+      set object [get_pins -quiet $pin]
+      if { [llength $object] } {
+        if { [get_property $object direction] ne "output" } {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $object]
+        set before [expr { $index > 0 ? $index - 1 : $index }]
+      } else {
+        set net [get_nets -quiet -of_objects [get_ports $pin]]
+        set before $index
+      }
+      if { ![llength $net] } {
+        continue
+      }
+      set next [expr { $index + 1 }]
+      set change [expr { ([lindex $points $next 2] - [lindex $plain_points $next 2]) \
+        - ([lindex $points $before 2] - [lindex $plain_points $before 2]) }]
+      puts $figures "stage $min_max [get_full_name $net] [ps $change] $pin [lindex $points end 0]"
+    }
+  }
+  coupled_on
+}
+
+# coupled capacitance and main aggressors of the nets on the worst paths
+foreach net [lsort [array names victims]] {
+  with_output_to_variable text { report_net_couplings -digits 4 $net }
+  set aggressors {}
+  set total ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^Net \S+: ([0-9.eE+-]+) fF, coupled ([0-9.eE+-]+)} $line -> net_wire net_coupled] } {
+      set total [list $net_wire $net_coupled]
+    } elseif { [regexp {^\s+(\S+)\s+([0-9.eE+-]+)$} $line -> other cap] } {
+      lappend aggressors [list $other $cap]
+    }
+  }
+  if { $total eq "" } {
+    continue
+  }
+  set aggressors [lrange [lsort -real -decreasing -index 1 $aggressors] 0 2]
+  puts $figures [format "net %s %.4f %.4f %s" $net {*}$total [join [lmap item $aggressors { join $item = }] ,]]
+}
+puts $figures "done"
+close $figures
+close $report

@@ -28,7 +28,7 @@ PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FIL
 	TILE_VIEWS=$(call pnr_results,rename_tile)
 
 .PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
-	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-estimate pnr-top-crosstalk pnr-top-bus-estimate pnr-top-route \
+	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-estimate pnr-top-bus-estimate pnr-top-route \
 	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count pnr-buffer-classes
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
@@ -114,13 +114,6 @@ pnr-top-eco: pnr-top-final
 	cp $(PNR_TOP_ECO)/6_1_fill.sdc $(PNR_TOP_ECO)/6_final.sdc
 
 pnr-top: pnr-top-eco
-
-# the routed top's worst slack with the layout tool's crosstalk model beside its plain timing (functional mode)
-pnr-top-crosstalk:
-	$(PNR_TOP_ORFS) XTALK_ODB=$(PNR_TOP_ECO)/6_final.odb XTALK_SPEF=$(PNR_TOP_ECO)/6_final.spef \
-		XTALK_SDC=$(PNR_ROOT)/constraints/rename_func.sdc XTALK_REPORT=$(PNR_BUILD)/rename/reports/asap7/rename/eco/crosstalk.rpt \
-		RUN_SCRIPT=$(PNR_ROOT)/tools/crosstalk_timing.tcl RUN_LOG_NAME_STEM=crosstalk run
-	cat $(PNR_BUILD)/rename/reports/asap7/rename/eco/crosstalk.rpt
 
 # the spine buses' worst setup into the tiles on the placement estimate and on the routes (review row P3)
 pnr-top-bus-estimate:

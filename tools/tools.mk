@@ -19,7 +19,7 @@ SYNTH_ARGS_rename = -blackbox rename_tile $(if $(TILE_LIB),-macro_lib $(TILE_LIB
 
 SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-.PHONY: synth synth-rename_tile synth-rename eqcheck-rename_tile
+.PHONY: synth synth-rename_tile synth-rename eqcheck-rename_tile eqcheck-rename
 
 synth: synth-rename_tile synth-rename
 
@@ -61,3 +61,19 @@ eqcheck-rename_tile: build/rename_tile/synth/rename_tile.v
 	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|; s|@WALL@|$(EQCHECK_WALL_S)|; s|@THREADS@|$(SYNTH_THREADS)|' \
 		tools/eqcheck_tile.yaml > $(EQCHECK_DIR)/job.yaml
 	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml
+
+# equivalence of the top's netlist with its RTL, the tile a black box in both; with two clocks the control rule is
+# off, so glitches and crossings are left to the sign-off's crossings check
+EQCHECK_TOP_DIR = build/rename/eqcheck
+
+eqcheck-rename: build/rename/synth/rename.v
+	rm -rf $(EQCHECK_TOP_DIR)
+	mkdir -p $(EQCHECK_TOP_DIR)/in
+	cp build/rename/synth/rename.v $(EQCHECK_TOP_DIR)/in/netlist.v
+	gatesyn ref --top rename --blackbox rename_tile $(addprefix --lib ,$(SYNTH_LIBS)) --findings $(EQCHECK_TOP_DIR)/in/ref.findings \
+		-o $(EQCHECK_TOP_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_TOP_DIR)/ref.log 2>&1 \
+		|| { cat $(EQCHECK_TOP_DIR)/ref.log; exit 1; }
+	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|; s|@WALL@|$(EQCHECK_WALL_S)|; s|@THREADS@|$(SYNTH_THREADS)|' \
+		tools/eqcheck_top.yaml > $(EQCHECK_TOP_DIR)/job.yaml
+	cd "$$(realpath $(EQCHECK_TOP_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -E 'Verdict|error' run.log; exit $$status
