@@ -15,7 +15,7 @@ SYNTH_HIERARCHY ?=
 # the tile is a hardened block in the top: its body is not built there, and its Liberty is read once one exists
 TILE_LIB ?=
 SYNTH_ARGS_rename_tile = -stages build/rename_tile/synth/stages
-SYNTH_ARGS_rename = -blackbox rename_tile $(if $(TILE_LIB),-macro_lib $(TILE_LIB))
+SYNTH_ARGS_rename = -blackbox rename_tile $(if $(TILE_LIB),-macro_lib $(TILE_LIB)) -stages build/rename/synth/stages
 
 SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
@@ -70,6 +70,7 @@ eqcheck-rename: build/rename/synth/rename.v
 	rm -rf $(EQCHECK_TOP_DIR)
 	mkdir -p $(EQCHECK_TOP_DIR)/in
 	cp build/rename/synth/rename.v $(EQCHECK_TOP_DIR)/in/netlist.v
+	cp -r build/rename/synth/stages $(EQCHECK_TOP_DIR)/in/stages
 	gatesyn ref --top rename --blackbox rename_tile $(addprefix --lib ,$(SYNTH_LIBS)) --findings $(EQCHECK_TOP_DIR)/in/ref.findings \
 		-o $(EQCHECK_TOP_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_TOP_DIR)/ref.log 2>&1 \
 		|| { cat $(EQCHECK_TOP_DIR)/ref.log; exit 1; }

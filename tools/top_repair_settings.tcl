@@ -8,6 +8,9 @@ if { [info exists ::env(TOP_NOISE_CURES)] && $::env(TOP_NOISE_CURES) ne "" } {
   utl::info FLW 990 "noise cures $::env(TOP_NOISE_CURES)"
 }
 
+# release 1.5: repairs aim at the coupling model (COUPLING_AIM, tools/coupling_aim.tcl), with no noise cures
+source [file join [file dirname [info script]] coupling_aim.tcl]
+
 # TOP_MAX_FANOUT: the fanout that repair keeps on every net but the clocks. Without the crosstalk buffering, repair
 # left one net of the scan enable's tree at 65 pins (64 loads), over the 64 pins that the floorplan check allows it.
 if { [info exists ::env(TOP_MAX_FANOUT)] && $::env(TOP_MAX_FANOUT) ne "" } {
