@@ -157,6 +157,14 @@ compare-pins-fault:
 CHECKS_FAULTS += spare-report-fault compare-pins-fault
 CHECKS_ALL += spare-report
 
+# coupling between the levels that neither level's extraction sees (review row X6): the top's M7 over each tile and
+# the top's M4 and M6 wire beside each tile's spine-edge wires
+.PHONY: level-coupling
+
+level-coupling:
+	$(PYTHON) flow/level_coupling.py --floorplan $(PNR_FLOORPLAN)/floorplan.json \
+		--tile-def $(call pnr_results,rename_tile)/6_final.def --top-def $(PNR_TOP_ECO)/6_final.def
+
 # hand-off views
 VIEWS = build/views
 

@@ -156,7 +156,10 @@ def path_class(scope, check, start, end):
     start_tile = re.match(r"u_tile_\d+/", start)
     end_tile = re.match(r"u_tile_\d+/", end)
     if re.match(r"dec_", start) or re.match(r"dsp_", end):
-        return "port wires (decode, dispatch)"
+        return "port wires on M7 across a tile row (decode, dispatch)"
+    for pin in (start, end):
+        if "/" not in pin:
+            return f"port wires ({pin.split('_')[0]}_*)"
     if scope == "top":
         if "/" in end and end.startswith("u_tile_") and end.count("/") == 1:
             return pin_class(end)

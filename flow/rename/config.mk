@@ -62,7 +62,9 @@ export TOP_BUS_LAYERS ?=
 export TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # - after repair on global routes, cells go back to smaller sizes and higher thresholds where setup keeps 20 ps
 export TOP_RECOVER_POWER ?= 100
-export TOP_RECOVER_SETUP_MARGIN ?= 20
+# release 1.5: 40 ps, the margin that the setup repairs keep under the coupling model for the clock's share, which the
+# model does not see (SETUP_SLACK_MARGIN below; runs/crosstalk.rst, run E8)
+export TOP_RECOVER_SETUP_MARGIN ?= 40
 # - repair keeps every net but the clocks at 63 loads (64 pins with the driver) or fewer, as the floorplan check asks
 #   of the scan enable's tree
 export TOP_MAX_FANOUT ?= 63
@@ -94,6 +96,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/rename/post_cts.tcl
 # hold margin of repair: the hold floor of 5 ps that release 1.2 keeps for a later metal-only ECO, plus the worst
 # loss from the flow's estimate on global routes to the sign-off, 2.6 ps on the baseline (runs/recovery.rst)
 export HOLD_SLACK_MARGIN ?= 8
+
+# release 1.5, timing under coupling (implementation plan, section Signal integrity; runs/crosstalk.rst): repairs aim
+# at the layout tool's coupling model. Double spacing on the clock nets (CLOCK_NDR=1) and on the one-cycle loop's
+# map-write and flag-write bits (BUS_NDR_PINS="bc_dst_ bc_flags_") was tried and is left off: the coupling of these
+# nets lies mostly on the layers above and below, their coupled share did not fall, the routers gave the rule up on
+# part of the wire, and the loop bits came out 7 ps worse under coupling with it than without
+export COUPLING_AIM ?= 1
+export CLOCK_NDR ?= 0
+export BUS_NDR_PINS ?=
+# every setup repair keeps 40 ps under the model for the clock's share of a path under coupling, which the model
+# leaves out (35 to 57 ps on the worst paths of run E6)
+export SETUP_SLACK_MARGIN ?= 40
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,8 @@
 source $::env(TOP_REPAIR_SETTINGS)
 
+# release 1.5: double spacing on the loop's bus bits (BUS_NDR_PINS)
+source $::env(FLOW_DIR)/rename/bus_ndr.tcl
+
 # M7 over the tiles carries only straight decode and dispatch wires, which need none of the room that the
 # adjustment keeps for pin access; with it the global router moved dispatch wires sideways at their pins,
 # and over a tile the only sideways layer is M6, which the tile's obstruction covers

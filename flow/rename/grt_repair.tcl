@@ -25,3 +25,9 @@ if { [info exists ::env(TOP_RECOVER_POWER)] && $::env(TOP_RECOVER_POWER) ne "" }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
   estimate_parasitics -global_routing
 }
+
+# release 1.5: the buffers of the repair bring new bus nets, which take the bus rule too
+source $::env(FLOW_DIR)/rename/bus_ndr.tcl
+
+# release 1.5: detailed routing runs without the aim at the coupling model (COUPLING_AIM)
+source $::env(FLOW_DIR)/../tools/coupling_aim_route.tcl

@@ -6,9 +6,14 @@ source $::env(TOP_REPAIR_SETTINGS)
 # spare flops onto the built tree
 source $::env(FLOW_DIR)/spare_leaf.tcl
 
+# routing rules of the clock nets (CLOCK_NDR)
+source $::env(FLOW_DIR)/clock_ndr.tcl
+
 # port budgets count from the mean clock arrival, which only the built tree gives
 set ::clock_tree_built 1
 source $::env(REPAIR_SDC_FILE)
+source $::env(TOP_REPAIR_SETTINGS)
+source $::env(FLOW_DIR)/coupling_clock_derate.tcl
 estimate_parasitics -placement
 
 top_repair_timing

@@ -47,7 +47,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # clock tree: a root and leaf buffers, then the map's clock gates
-export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 30 -max_slew 50 \
+TILE_CTS_CLUSTER ?= 30
+TILE_CTS_MAX_SLEW ?= 50
+export CTS_ARGS = -sink_clustering_size $(TILE_CTS_CLUSTER) -sink_clustering_max_diameter $(TILE_CTS_CLUSTER) -max_slew $(TILE_CTS_MAX_SLEW) \
 	-buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx12f_ASAP7_75t_L
 
 # spare flops join the tree once it is built
@@ -58,6 +60,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_tile_flow.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# release 1.5, timing under coupling (implementation plan, section Signal integrity; runs/crosstalk.rst): repairs aim
+# at the layout tool's coupling model; double spacing on the clock nets (CLOCK_NDR=1) was tried and is left off, since
+# the clock nets' coupled share did not fall
+export COUPLING_AIM_TCL = $(FLOW_DIR)/../tools/coupling_aim.tcl
+export COUPLING_AIM ?= 1
+export CLOCK_NDR ?= 0
+# every setup repair keeps 40 ps under the model for the clock's share of a path under coupling, which the model
+# leaves out (up to 38 ps on the worst paths of run E6)
+export SETUP_SLACK_MARGIN ?= 40
+# after the repair on global routes, cells go back for power where setup keeps TILE_RECOVER_SETUP_MARGIN under the
+# model (empty: no recovery)
+export TILE_RECOVER_POWER ?=
+export TILE_RECOVER_SETUP_MARGIN ?= 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename_tile/grt_recover.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
