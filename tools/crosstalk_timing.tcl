@@ -67,10 +67,11 @@ set unit 1e-12
 
 # wire and coupled capacitance of all nets, the blocks' by their paths included
 with_output_to_variable text { report_net_couplings -digits 4 }
-if { ![regexp {Wires have ([0-9.eE+-]+) fF, coupled ([0-9.eE+-]+)} $text -> wire_sum coupled_sum] } {
+# couplings whose other net the report cannot name (in flat timing those of the top's nets) count as coupled too
+if { ![regexp {Wires have ([0-9.eE+-]+) fF, coupled ([0-9.eE+-]+), unnamed ([0-9]+\.?[0-9]*)} $text -> wire_sum coupled_sum unnamed_sum] } {
   utl::error FLW 961 "no sums in report_net_couplings: $text"
 }
-puts $figures [format "coupling %s %.1f %.1f %d" $::env(XT_TOP) $wire_sum $coupled_sum [llength $blocks]]
+puts $figures [format "coupling %s %.1f %.1f %d %.1f" $::env(XT_TOP) $wire_sum $coupled_sum [llength $blocks] $unnamed_sum]
 
 proc worst { min_max } {
   with_output_to_variable text { report_worst_slack -$min_max -digits 3 }
