@@ -118,8 +118,10 @@ def parse(path):
         words = line.split()
         where = f"{path}:{index}"
         kind = words[0]
-        if kind == "coupling" and len(words) == 5:
-            found[kind].append((words[1], number(words[2], where), number(words[3], where), int(words[4])))
+        if kind == "coupling" and len(words) == 6:
+            # wire, coupled to named nets plus coupled to nets that the report cannot name, tiles read in
+            found[kind].append((words[1], number(words[2], where), number(words[3], where) + number(words[5], where),
+                                int(words[4])))
         elif kind == "slack" and len(words) == 6:
             found[kind].append((words[1], number(words[2], where), number(words[3], where), int(words[4]), int(words[5])))
         elif kind == "fail" and len(words) == 5:
