@@ -380,3 +380,55 @@ The release 1.4 section of the plan (stop on error, by a metal-only ECO of the r
      - A rule to stay below M6 would put the new wires on the spine's bus layers M4 to M6.
      - No signal layer is barred; the power layers M8, M9, V7 and V8 stay frozen, and the sign-off's ``nets_rerouted`` goal keeps every other net in place.
      - ``make compare-masks`` on the ECO against the 1.3 GDS: masks M2 to M6 and V1 to V5 change, M1 keeps its geometry, and no base layer or layer at or above M7 and V6 differs. The sign-off's ``frozen`` check: 8 nets rerouted, the eight changed nets, and 0 cells added, removed, moved or resized.
+
+Release 1.5: crosstalk closure
+------------------------------
+
+The release 1.5 section of the plan (crosstalk closure of both levels, on the 1.4 function) was reviewed from the
+requirements and the plan, and raised rows X1 to X7. Each row's test or run is below; the figures come from the
+run record runs/crosstalk.rst, which names each run. Release 1.5 is not made yet: the rows give what was run on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - X1
+     - serious
+     - A double-spacing rule takes two tracks a wire; on all 420 bits of the four long buses it takes 1,129 of the spine's 1,431 free M4 and M6 tracks (79%), and the spine's width is frozen, so the router overflows or drops the rule.
+     - The 192 loop bits take the rule first (901 tracks, 63%); the wakeup and restore bits close with repeaters; the track count is redone in the plan.
+     - The plan's track count (implementation plan, section Signal integrity). Runs E2 and E4 with the rule on the loop bits (1,800 nets): global routing ended with no overflow, but the global router gave the rule up on 978 nets and the detailed router wrote 70,687 um of ruled wire as taper. The loop bits' coupled share stayed at 61 to 64% (62% without the rule), since their coupling is mostly to wires on the layers above and below; run E6 without any rule gave the map-write bits -24.1 ps under coupling against -30.7 ps with it. The rule is therefore left off by default (``BUS_NDR_PINS`` empty) and the repeaters come from the repair under the model.
+   * - X2
+     - serious
+     - A model that slows every net alike cannot show a hold path that coupling speeds up; a path reported at 0 ps or above can fail at any frequency.
+     - For hold the data and launching clock sped up and the capturing clock slowed, for setup the reverse; the check prints what it applied to each side; where the tool cannot, hold comes from two timings.
+     - ``make check-crosstalk``: the tool's model moves the data's late edges later and early edges sooner but leaves propagated clocks unchanged (first run of the check), so the check reads the clock nets' couplings twice, late at twice their value and early not at all. On the baseline the worst register path of each check shows every side in its direction (tile setup: launching clock +23.1 ps, data +330.9 ps, capturing clock -28.1 ps; tile hold: -29.5, -8.6 and +34.5 ps; top setup +51.3, +243.6, -30.0 ps; top hold -52.6, -12.0, +45.4 ps), and the check fails where a side moves against its direction. Fitted on the tile, the model acts on data as couplings counted 2.6 to 2.9 times late and 0.15 to 0.2 times early.
+   * - X3
+     - serious
+     - The top timed with grounded tile views and the tile against fixed budgets can each pass while the loop fails across the boundary.
+     - Flat setup and hold under coupling are targets of their own.
+     - ``make check-crosstalk`` times both levels flat in both modes: the tool applies its model to the hierarchy (each tile instance takes the tile's parasitics by its path; the check fails unless the flat session holds the top's and eight tiles' capacitance). Baseline flat: setup -328.7 ps at SS (the restore and map-write loop through both levels), hold -111.4 ps at SS and -76.4 ps at FF; run E4: -66.8, -49.5 and -48.2 ps.
+   * - X4
+     - serious
+     - A check that fails only below target passes when the extraction drops coupling or the timer reads it as ground; a bad input that removes a bit's repeaters also changes grounded delay.
+     - The check also fails where a level's coupled capacitance reads zero or no slack moves; the bad input takes one loop bit's rule off and keeps its repeaters.
+     - ``make check-crosstalk-fault``: the tile on a copy of its extraction with every coupling written as ground; the check fails on ``the coupled capacitance of rename_tile reads 0.0 fF``. The planned input (one loop bit's rule off, repeaters kept) is not built, since the loop bits' rule is off by default (row X1); listed open.
+   * - X5
+     - minor
+     - Keeping every 1.4 figure would keep the ECO's goals (no cell added, moved or resized, views byte for byte, metal-only masks), which a rebuild cannot meet.
+     - The function, tests and specification targets stand; the ECO-only goals end with the 1.4 configuration.
+     - The configuration ``rename_error_stop``, its goals and the mask and region checks left the main line with the ECO (commit baa6a4c); the README's 1.5 targets table has none of them.
+   * - X6
+     - minor
+     - The top's M4 and M6 tracks beside each tile's spine edge run beside the tile's edge wires; neither extraction sees that coupling, nor the top's M7 over the tiles.
+     - Both are recorded as unchecked with their lengths, unless the first tracks beside each tile edge are kept free of top signals.
+     - ``make level-coupling`` (``flow/level_coupling.py``) on the baseline: 79,630 um of the top's M7 over the eight tiles, with 278,351 crossings of the tiles' M6 signal wires, and 370 um of the top's M4 and M6 within 0.2 um of the 252 tile wires along the spine edges. Recorded as unchecked in the run record; the tracks beside the edges are not kept free.
+   * - X7
+     - not a fault
+     - The review read the 1.4 section's "Release 1.3" column (flat +28.7 ps) as the 1.4 figure.
+     - None.
+     - The 1.5 targets table gives the 1.4 figure, +29.3 ps.

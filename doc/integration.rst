@@ -133,3 +133,24 @@ The change is a metal-only ECO of the routed 1.3 top (implementation plan, secti
 - Three spare cells of cluster ``r1c05`` are used. ``rename_spares.csv`` gains the columns ``state`` and ``function``: 525 spares are ``unused`` and free for a later ECO, and the three ``used`` ones give their input and output nets. A later ECO takes only ``unused`` spares.
 
 Timing, power and drop are those of release 1.3 within the figures' last digit: setup +33.6 ps at SS, hold +8.3 ps at FF, the top's own power 17.15 mW at the peak workload (runs/final_reports.rst, section Release 1.4: the ECO top). Crosstalk stays open as for 1.2.
+
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 builds both levels again from sources with the function of release 1.4 and times them under the layout
+tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It is not released yet;
+what the main line holds now, for the chip:
+
+- Function: that of release 1.4, now from ``rtl/`` itself; the top's and the tile's ports, their order, layers and
+  places and both outlines are those of release 1.3 (``make compare-pins`` of runs E6 and E8 against a release 1.3 build:
+  516 tile pins and 1,879 top pins, outlines equal). Both levels are placed and routed again, so every mask changes and
+  the views of releases 1.3 and 1.4 do not apply to a 1.5 build.
+- Spares: 264 in the tile and 528 in the top, in 12 and 24 clusters, worst reach 17.63 and 24.23 um (run E8), all
+  unused; the 1.4 ECO's three used spares are ordinary logic again in a 1.5 build.
+- Crosstalk: the repairs of both levels aim at the layout tool's coupling model, which moves the data's edges. Neither
+  level meets setup or hold under that model yet (runs/crosstalk.rst), so a chip-level signal-integrity analysis
+  should take the block's own figures as open. Coupling between the top's wires and the tiles (the top's M7 over the
+  tiles, the top's M4 and M6 beside the tiles' spine edges) is extracted by neither level and is unchecked.
+- Power at the peak workload rises with the repairs under the model (run E8: tile 4.82 mW against 4.351, the top's own
+  18.70 mW against 17.38 on the baseline); the envelope in section Power is that of release 1.4 until 1.5 is
+  released.

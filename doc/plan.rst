@@ -207,7 +207,7 @@ The project's own checks that count scan flops or registers leave out only a spa
 Stop on error (release 1.4)
 ---------------------------
 
-Release 1.4 holds ``dec_ready`` low while ``ERR_OPEN``, ``ERR_RETIRE`` or ``ERR_CREDIT`` is set, as ``HOLD`` does (interface specification, section Stop on error). In ``rename_ingress`` the ``allow`` term of ``dec_ready_q`` gains the three error bits beside ``hold``, and ``rename`` wires ``err_open`` and ``err_retire`` to the ingress. No register is added. The RTL, model and testbench of release 1.3 stay as they are, so that make still builds the 1.3 databases, and the change is a set of patches in ``eco/error_stop`` that make applies to a copy. The copy is synthesized as the reference netlist of the change.
+Release 1.4 holds ``dec_ready`` low while ``ERR_OPEN``, ``ERR_RETIRE`` or ``ERR_CREDIT`` is set, as ``HOLD`` does (interface specification, section Stop on error). In ``rename_ingress`` the ``allow`` term of ``dec_ready_q`` gains the three error bits beside ``hold``, and ``rename`` wires ``err_open`` and ``err_retire`` to the ingress. No register is added. The RTL, model and testbench of release 1.3 stay as they are, so that make still builds the 1.3 databases, and the change is a set of patches in ``eco/error_stop`` that make applies to a copy. The copy is synthesized as the reference netlist of the change. Release 1.5 folds the patches into ``rtl/``, ``model/`` and ``tb/`` and builds the function from its sources; the ECO's scripts, configuration and patches stand at commit 9585ee3, where release 1.4 is rebuilt.
 
 The change is made on the routed release 1.3 top by a metal-only ECO from its spare cells, as the layout variant ``error_stop``. The script finds its objects by query: the last stage of the ``hold`` synchronizer, the loads of its output net in the fan-in of ``dec_ready_q``'s data pin, and the three error registers. Every scan flop has only a QN output, so the polarity of each net is read from the netlist: with the core reset's last stage forced, each error register's data pin must read the reset value. All four nets carry the inverse of their bit, so the OR of the four bits, inverted again, is two NAND2 into a NOR2, and the NOR2's output takes the place of the ``hold`` net at the moved load. The gates come from the free spares of the cluster nearest that load. The scan input that the stitch joined to the ``hold`` net stays on it, so the chains shift as before.
 
@@ -222,6 +222,76 @@ of ``hold``)                      inverter ``u_hold_sync._05_``, which feeds ``d
 ================================= ======================================================================
 
 Only the changed nets are routed: the ``hold`` net, the three error nets, the used cluster's tie net and the three new nets. The router makes way for a new wire by moving wires that it has loaded, so the routing runs in a session of its own read from the connected design's DEF, in which every other net is held as a special net with its wires and vias as special shapes. The new wiring is then put into the connected design's DEF, which becomes the variant's database ahead of the flow's final report and GDS. Every instance, fill cell and place, the clock tree, the tile and every pin stay as in release 1.3, and M8, M9, V7 and V8 carry power alone as before. The longest new wire, from ``err_retire`` at the spine's east end, runs 84 um on M4 and M5 and leaves more than 500 ps of slack at the slow corner, so no spare buffer repeats it.
+
+Signal integrity (release 1.5)
+------------------------------
+
+Release 1.5 times both levels under the layout tool's coupling model, in which a neighbour that switches puts a late
+edge off and hastens an early one (``make check-crosstalk``, run record runs/crosstalk.rst). The model moves data
+edges only. Fitted on the baseline tile, it acts on data as if every coupling counted 2.6 to 2.9 times on the late
+side and 0.15 to 0.2 times on the early side: the model's worst setup at SS, -161.3 ps, lies between the plain timing
+with couplings doubled (-74.8 ps) and tripled (-206.8 ps), and its worst hold at SS, +15.8 ps, between the couplings
+halved (+23.6 ps) and left out (+11.2 ps); at FF the same. The check times the clock nets' couplings at twice their
+value late and not at all early, a little below that strength.
+
+Coupled capacitance is most of the wire's: 87% in the tile, 70% at the top, 62 to 68% on the spine buses' nets into
+the tiles and 69% on the clock nets. Each clock net's coupling is spread over 130 to 300 neighbours of 0.05 to 0.25 fF,
+for the most part crossings on the layers above and below.
+
+Track count
+~~~~~~~~~~~
+
+The spine has 27.89 free tracks per um on M4 and M6 (section Spine), 1,431 across its 51.30 um, and its 709 bus wires
+take half of them. A wire under a double-spacing rule takes two tracks:
+
+=========================================== ======== ========= ==========
+Rule on                                     Wires    Tracks    Share
+=========================================== ======== ========= ==========
+no bus bit                                  709      709       50%
+the 192 map-write and flag-write bits        709      901       63%
+all 420 map-write, flag-write, wakeup and    709      1,129     79%
+restore bits
+=========================================== ======== ========= ==========
+
+The rule on the 192 loop bits (``BUS_NDR_PINS``, ``flow/rename/bus_ndr.tcl``: 1,800 nets from the tiles' pins back
+through their buffers) left global routing without overflow, but the global router gave up the rule on 978 nets to
+keep it so, and the detailed router wrote 70,687 um of ruled wire of 1,157 nets as taper, without the
+rule's spacing, mostly at the pins. The loop bits' coupled share stayed at 61 to 64% (62% without the
+rule), since the rule keeps only same-layer neighbours away, and under coupling they came out 7 ps worse than
+without it. No bus bit therefore takes a rule, and the count stands at 709 tracks (50%) as in release 1.0. The
+wakeup and restore bits would find no tracks for it in any case.
+
+Rules by net class
+~~~~~~~~~~~~~~~~~~
+
+================================= ===================================================================================
+Net class                         Rule
+================================= ===================================================================================
+clock nets, both levels           the default rule. Double width cannot be built: on M2 to M6 a via has to be as wide
+                                  as the metal above it, so the router writes every wide wire as taper and drops the
+                                  rule's spacing with it. Double spacing alone (``CLOCK_NDR=1``,
+                                  ``flow/clock_ndr.tcl``) routed, but left the clock nets' coupled share as it was
+                                  (tile 76% with the rule, 70% without; top 75% and 67%), so it is off.
+map-write and flag-write bits     the default rule; double spacing (``BUS_NDR_PINS``) tried and left off, as above
+wakeup, restore and all others    the default rule
+every data net                    repair under the coupling model (``COUPLING_AIM``, ``tools/coupling_aim.tcl``): from
+                                  global placement on, repairs size and repeat the data for the model's late and early
+                                  edges; the layout tool's own buffering against crosstalk stays off
+(the top's detailed routing)      runs without the aim, which would lead the dispatch wires off the tiles at their die
+                                  pins (101 shorts left on run E2)
+================================= ===================================================================================
+
+Repeater spacing under coupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay of a repeated wire is least at a spacing of sqrt(2 x t / (r c)), with t the repeater's own delay (about
+30 ps at SS for a BUFx4), r and c the wire's resistance and capacitance per um (section Repair of the top): 170 um on
+M6 and 125 um on M4 with the wire's capacitance as ground. Under coupling the late edge sees c (1 + (m - 1) s), with s
+the coupled share and m the factor on the coupling, so the spacing shrinks by 1 / sqrt(1 + (m - 1) s). With the
+check's m = 2 on clocks and the spine buses' s of 0.62 to 0.68 that is 0.78 to 0.79: about 133 um on M6 and 98 um on
+M4. With the model's fitted m of 2.6 to 2.9 on data it is 0.70 to 0.73: about 120 to 124 um on M6 and 88 to 91 um on
+M4. A bit along the whole spine (280 um) thus needs three repeaters on the trunk where the plan had two, and one
+driver a tile column. The repair under the model places them; the plan does not place them by hand.
 
 Sizes
 -----

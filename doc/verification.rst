@@ -86,7 +86,7 @@ Besides the sign-off command, ``make checks`` runs the project's own short check
 
 Release 1.1 ran the same checks on its ECO's database by ``make checks-free-readout``, which left the main line with the ECO.
 
-Release 1.2 adds the table of the top's repair buffers by step and class (``make pnr-buffer-classes``, ``flow/repair_buffers.tcl`` and ``flow/repair_classes.py``), which stops on a row that it cannot classify; ``make repair-classes-fault`` shows it failing on a table with a tile pin that no bus names, and ``make check-faults`` runs that case with the others. The flow's estimate in both modes (``make pnr-top-estimate``), the spine buses' estimate against the routes (``make pnr-top-bus-estimate``) and the timing with the layout tool's crosstalk terms (``make pnr-top-crosstalk``) are reports for the run record, not checks.
+Release 1.2 adds the table of the top's repair buffers by step and class (``make pnr-buffer-classes``, ``flow/repair_buffers.tcl`` and ``flow/repair_classes.py``), which stops on a row that it cannot classify; ``make repair-classes-fault`` shows it failing on a table with a tile pin that no bus names, and ``make check-faults`` runs that case with the others. The flow's estimate in both modes (``make pnr-top-estimate``), the spine buses' estimate against the routes (``make pnr-top-bus-estimate``) are reports for the run record, not checks; the release 1.2 report of the timing with the layout tool's crosstalk terms (``make pnr-top-crosstalk``) gave way to ``make check-crosstalk`` in release 1.5.
 
 Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.
 
@@ -95,3 +95,7 @@ Release 1.3 adds spare cells to both levels (implementation plan, section Spare 
 ``make spare-report`` gives each level's spares by cell, the clusters, their share of the placed cells and the worst distance from a register to its nearest cluster, with the APB and event registers apart, and fails outside the plan's bounds. ``make compare-pins`` compares every pin of the tile's LEF and of the top's DEF, with the outlines, against a reference build named by ``PINS_REFERENCE``. ``make spare-report-fault`` and ``make compare-pins-fault`` show both failing on small inputs in ``tests/cases``. ``make checks`` runs the spare report, and the pin comparison is run by hand against the previous release (runs/release.rst, section Release 1.3).
 
 For release 1.4 the spare report counts a spare as used once an input is off its cluster's tie net or its output has a load, names each used one with its nets, and fails on a used spare that the level's list of used spares (``eco/error_stop/spares_used.txt`` for the ECO) does not name, or on a listed one that is unused. ``make compare-masks`` compares the ECO's GDS with the 1.3 GDS layer by layer and cell by cell, lists the masks whose merged geometry differs, and fails on a changed base layer, a changed layer at or above M8 and V7, or a moved, added or removed cell. ``make drc-eco-region`` cuts both GDS files to every changed metal and via shape with 2 um around it and runs the kit's rule deck on both cuts; a marker of the ECO's cut that the released cut lacks fails, except for the deck's rules that a via be exactly as wide as the metal above (``V2.M3.AUX.2`` and the like), which the router's vias break all over the release and which are counted and listed instead. ``make checks-error-stop`` runs all three on the ECO with the project's other checks, and ``make check-faults`` shows each failing: a used NAND2 that no list names and a list that names an unused one (spare report), a cell moved by one site (mask comparison; an added M3 wire passes with M3 alone listed), and a 12 nm M3 square, below the layer's width and area (region DRC).
+
+Release 1.5 folds the release 1.4 patches into ``rtl/``, ``model/`` and ``tb/``. ``test=error_stop`` runs with the top's ten other runs in its design file, and the top's coverage and mutants ran again on the folded sources (``make function-rename``, commit baa6a4c): lines 99.3%, branches 95.8%, 28 of 30 mutants caught and 19 of 20 in control logic, the same three survivors as in releases 1.3 and 1.4 (section Mutants). No better test was written for them: each is invisible at the ports under legal traffic, for the reasons given there. The mask comparison and the region DRC left the main line with the ECO, and the spare report has no list of used spares, since no spare is used. ``make eqcheck-rename`` proves the top's synthesis netlist against its RTL, the tile a black box in both.
+
+``make check-crosstalk`` times both routed levels and the flat block under the layout tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It fails below its targets, on a level whose coupled capacitance reads zero, where no slack moves between the timing without and with coupling, where a side of the worst register path moves against the direction that the analysis asks, and where the flat session lacks any level's capacitance. ``make check-crosstalk-fault`` times the tile on a copy of its extraction whose couplings are all written as ground (``tests/cases/spef_grounded.py``), and the check fails on the tile's zero coupled capacitance. ``make level-coupling`` measures the coupling between the levels that neither extraction sees; it is a report, not a check.

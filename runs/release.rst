@@ -419,3 +419,12 @@ The routed tile, the 1.3 top and the ECO top of this run equal those of the cand
 ``.ci/run`` on a fresh clone of 9585ee3 with an empty HOME passed in 381 seconds, beside the release run: the function checks of both levels, the bench of ``rename_error_stop`` on the patched sources, synthesis, the tile's flow through placement with its checks and both early sign-offs. The faults of the new checks (``spare-report-fault``, ``compare-masks-fault``, ``drc-eco-region-fault``, ``check-placed-error-stop-fault``) were run on the development build and each was caught; the rest of ``make check-faults`` was not run again for 1.4.
 
 The commits after 9585ee3 change documents and records, except 37f46c2, which moves the file reading of ``make compare-masks`` and ``make drc-eco-region`` into one module; on the development build both gave the results above again, and both faults were caught.
+
+Release 1.5 (not made)
+----------------------
+
+Release 1.5 is not released. Its first commit (baa6a4c) folds the release 1.4 patches into the sources and takes the
+1.4 ECO off the main line, so ``make signoff`` at a later commit builds the 1.5 function from sources and no longer
+makes or judges ``rename_error_stop``. Release 1.4 is rebuilt from a clone at 9585ee3, as above. The work toward 1.5,
+its runs and what limits each target are in runs/crosstalk.rst; the targets that stay missed are in
+``signoff/pending``.

@@ -68,3 +68,16 @@ ref_build_644c392,2026-12-21,644c392,both,build and views,,,,,,,make pnr-all the
 release_signoff_9585ee3,2026-12-21,9585ee3,all,sign-off (--release),33.6,0,8.3,,0,4935,release run: make signoff THREADS=8 SIGNOFF_ARGS=--release of a fresh clone in 85 minutes: rename_tile rename and rename_error_stop SIGNOFF PASS with --release (28 30 31 passed); floorplan check and make checks and make checks-error-stop pass; ECO flat +29.30/+8.33 ps; region DRC no new judged marker
 ci_9585ee3,2026-12-21,9585ee3,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 381 s beside the release run
 views_dev_b320293,2026-12-21,b320293,both,views,,,,,,,make views THREADS=4 on the development build (equal to the release build): 18 files and 10 of the ECO top in 18 minutes; check-views-sdc passes on all six standalone SDC files; tile views as 644c392's but GDS time stamps and SDC header path and the spare list's two new columns
+ci_local_704254b,2026-12-21,704254b,both,CI,,,,,,,make ci THREADS=4 on a fresh clone with an empty HOME: every step passed in 293 s wall (function-rename with test=error_stop the longest)
+baseline_1_5,2026-12-21,baa6a4c,both,build,,,,,,,make pnr-all THREADS=8 of the folded sources with the release 1.4 layout scripts in 6.2 minutes: the baseline of release 1.5
+baseline_1_5_crosstalk,2026-12-21,704254b,both,check-crosstalk,-328.7,,-111.4,,,,make check-crosstalk on the baseline: coupled setup SS tile -246.5 top -211.4 flat -328.7 ps; hold SS -45.6/-108.9/-111.4 and FF -18.2/-70.5/-76.4 ps; plain setup +35.5/+42.6/+43.2 ps
+baseline_1_5_power,2026-12-21,baa6a4c,both,sign-off power,,,,,,,signoff --only power on the baseline: tile 4.351 mW; top's own 17.383 mW
+xt_e1_tile,2026-12-21,704254b+,rename_tile,detailed route,-107.1,,-36.5,0,0,2380.5,COUPLING_AIM=1 and clock rules of double width and spacing: coupled setup -246.5 to -107.1 ps; double-width clock wires all written as taper
+xt_e2_tile,2026-12-21,704254b+,rename_tile,detailed route,-77.9,,-27.1,0,0,2377.8,E1 with double spacing alone on clocks: coupled setup -77.9 ps hold -27.1 SS -12.1 FF; clock coupled share 76%
+xt_e2_top,2026-12-21,704254b+,rename,detailed route,,,,0,199,,E2 at the top with the loop bits' rule: GRT setup +1.96 ps under the model; detailed routing did not converge (98 to 199 violations on dispatch pins under the aim); stopped
+xt_e3_tile,2026-12-21,704254b+,rename_tile,detailed route,-82.9,,-42.2,0,0,2368.8,E2 with TILE_CTS_CLUSTER=20 TILE_CTS_MAX_SLEW=30: all worse; left out
+xt_e4_top,2026-12-21,704254b+,rename,detailed route,-88.5,,-58.5,0,0,5337.0,E2 top with the aim off for detailed routing: routed clean; coupled setup top -88.5 flat -66.8 ps; hold SS -58.5 FF -36.1; power tile 4.758 mW top's own 19.18 mW
+xt_e5_tile,2026-12-21,704254b+,rename_tile,detailed route,-86.7,,-2.8,0,0,2597.3,E2 with COUPLING_CLOCK_DERATE=1.25 0.75 in the repairs: coupled hold +4.9 FF -2.8 SS; 3268 hold buffers; tile power 5.358 mW (+23%); left off
+xt_e6_both,2026-12-21,704254b+,both,detailed route,-81.2,,-40.9,0,0,5322.5,repairs under the model without any spacing rule: coupled setup tile -77.7 top -81.2 flat -77.0; hold SS -40.9/-31.4/-43.4 FF -8.3/-38.8/-33.8; tile power 4.792 mW; pins and outline as 1.3; spares 264 and 528
+xt_e7_tile,2026-12-21,704254b+,rename_tile,detailed route,,,,0,0,2377.8,E2 with TILE_RECOVER_POWER=100 on global routes: every recovery move taken back; no gain
+xt_e8_both,2026-12-21,704254b+,both,detailed route,-70.2,,-48.3,0,0,5327.6,E6 with SETUP_SLACK_MARGIN=40 and TOP_RECOVER_SETUP_MARGIN=40 (6 threads; the main line's settings): coupled setup tile -76.2 top -70.2 flat -48.9; hold FF -10.9/-42.1/-46.8 SS -36.2/-48.3/-42.9; power tile 4.816 mW top's own 18.703 mW; 11998 repair buffers in the top (baseline 7996); spares 264 and 528 reach 17.63 and 24.23 um; pins as 1.3
