@@ -130,7 +130,7 @@ Each run rebuilt the levels named with the working tree's layout scripts and the
 on it as on the baseline.
 
 E1, tile: repairs under the model, clock rules of double width and spacing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cause: the repairs of the flow time the data without coupling, so they leave paths whose stages slow by a third
 under the model. Fix: ``COUPLING_AIM=1`` (``tools/coupling_aim.tcl``) has every step from global placement on aim at
@@ -144,7 +144,7 @@ via has to be as wide as the metal above it, so wide wires keep the least width)
 the tile's layers with this kit and router.
 
 E2, tile and top: E1 with double spacing alone on the clock nets, and the loop bits' rule at the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Fix: the clock nets above the leaves take double spacing at the least width, as the leaves do. At the top the same
 repairs under the model and clock rules, and double spacing on the 192 bits of the map-write and flag-write buses
@@ -158,7 +158,7 @@ layers above and below for the most part, which spacing on the net's own layer d
 of the worst setup paths is still up to 35.3 ps, and 28 of the 50 worst paths would meet without it.
 
 E3, tile: E2 with a smaller clock cluster and a sharper clock edge
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cause: a clock net's delay moves with its coupled load times its driver's resistance, so smaller leaf clusters with
 sharper edges (``TILE_CTS_CLUSTER=20 TILE_CTS_MAX_SLEW=30``, in place of 30 and 50) should move less. Result: setup
@@ -166,7 +166,7 @@ under coupling -82.9 ps, hold -42.2 ps at SS and -17.2 ps at FF, and the clock's
 37.9 ps; all worse than E2. Left out.
 
 E4, top: E2's settings at the top, with the aim off for detailed routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top of E2 (repairs under the model, clock spacing, the loop bits' rule) reached global routing with setup under
 the model at +1.96 ps and hold at -0.08 ps on the flow's estimate, with no overflow. Its detailed routing did not
@@ -205,7 +205,7 @@ SS). Result: hold under coupling +4.9 ps at FF (pass) and -2.8 ps at SS (3 ends)
 The derate closes hold but at five times the power that the target leaves; left off.
 
 E6, both levels: repairs under the model alone, no spacing rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To judge the rules of E2 and E4 by themselves: ``CLOCK_NDR=0 BUS_NDR_PINS=``, everything else as E4.
 
@@ -237,7 +237,7 @@ global routes. The flow's own ``RECOVER_POWER`` stops in a session with two corn
 step. Result: every move of the recovery was taken back (the table's rows end in ``x``), area unchanged; no gain.
 
 E8, both levels: E6 with a setup margin for the clock's share
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cause: the repairs under the model leave each path short by the clock's share, 35 to 57 ps on the worst paths, which
 the model does not see. Fix: ``SETUP_SLACK_MARGIN=40`` in every setup repair of both levels and
@@ -258,7 +258,16 @@ flat   SS     hold   +39.7 ps   -42.9 ps    164            -43.4 ps
 flat   FF     hold   +13.1 ps   -46.8 ps    1,247          -33.8 ps
 ====== ====== ====== ========== =========== ============== ===========
 
-Cell area: tile 2,414.1 um² (E6 2,389.0), top 5,327.6 um² (E6 5,322.5). Power at the peak workload: tile 4.816 mW (E6 4.792), the top's own 18.703 mW (E6 18.851); 11,998 repair buffers in the top (baseline 7,996; ``make pnr-buffer-classes``), of them 3,254 on scan links and 2,945 for hold at the ports. Spares 264 and 528, worst reach 17.63 and 24.23 um; pins and outlines as a release 1.3 build. These settings are now the main line's defaults. The tile does not move: its worst paths run
+Cell area: tile 2,414.1 um² (E6 2,389.0), top 5,327.6 um² (E6 5,322.5). Power at the peak workload: tile 4.816 mW (E6 4.792), the top's own 18.703 mW (E6 18.851); 11,998 repair buffers in the top (baseline 7,996; ``make pnr-buffer-classes``), of them 3,254 on scan links and 2,945 for hold at the ports. Spares 264 and 528, worst reach 17.63 and 24.23 um; pins and outlines as a release 1.3 build. These settings are now the main line's defaults.
+
+Sign-off of run E8 (``signoff run`` of both levels on its databases, from a working tree of commit 1a89cde): every
+check passes but ``record`` (setup slack, cell area, power and wire length moved from the release 1.4 rows) and, at
+the top, ``levels``, which follows the tile's verdict. Setup at SS +77.8 ps in the tile and +94.5 ps at the top, hold
+at FF +12.5 and +13.6 ps (at SS +44.3 and +39.3 ps) in both modes, worst clock slew at TT 48.2 and 42.6 ps (the top's
+at ``spare_r0c00_SDFHx1_0/CLK``, 59.3 ps in 1.4), block power 57.23 mW of which the tiles' 38.53. ``make checks`` on the
+same databases: flat timing +94.84 ps setup and +12.55 ps hold in four sessions, insertion 334.9 ps and skew 26.4 ps,
+SLVT share 14.3%, IR drop 1.764% summed, scan shift through 27 chains and 14,536 flops, spares as above; every own
+check passes but ``check-crosstalk``. The tile does not move: its worst paths run
 from its input pins, whose budgets (400 ps for the wakeup tags, 450 ps for the broadcast) leave the ready table
 631 to 681 ps, which the table's logic under coupling does not meet whatever the repair sizes. The top's worst class
 is now its own input ports: the wakeup inputs (144 ends, -70.2 ps), decode and dispatch (49 ends, -61.4 ps) and
@@ -284,20 +293,21 @@ Strength of the model
 
 The tool's model is fitted to its sign-off, not given as a factor on the couplings. On the baseline tile, plain timing
 with every coupling of the data nets read at a factor on the late side and another on the early side, the clock nets
-as extracted, gives (worst setup and hold, ps):
+as extracted, gives the worst setup and hold in ps (a late factor moves only setup and an early one only hold, so
+those rows give the one that moves):
 
-=============================== ============ ============
-Timing                          SS           FF
-=============================== ============ ============
-plain                           +35.5, +27.6 +149.2, +12.4
-the model, data only            -161.3, +15.8 +116.0, +5.0
-late x1.5                       -13.3        +144.8
-late x2                         -74.8        +134.6
-late x2.5                       -141.9       +123.4
-late x3                         -206.8       +111.6
-early x0.5                      +23.6        +9.3
-early x0                        +11.2        +2.9
-=============================== ============ ============
+=============================== ============== ==============
+Timing                          SS             FF
+=============================== ============== ==============
+plain                           +35.5, +27.6   +149.2, +12.4
+the model, data only            -161.3, +15.8  +116.0, +5.0
+late x1.5                       -13.3          +144.8
+late x2                         -74.8          +134.6
+late x2.5                       -141.9         +123.4
+late x3                         -206.8         +111.6
+early x0.5                      +23.6          +9.3
+early x0                        +11.2          +2.9
+=============================== ============== ==============
 
 The model thus acts as the couplings counted 2.6 to 2.9 times late and 0.15 to 0.2 times early. The check's treatment
 of the clock nets (twice late, not at all early) is of about the same strength and a little milder on the late side.

@@ -81,3 +81,7 @@ xt_e5_tile,2026-12-21,704254b+,rename_tile,detailed route,-86.7,,-2.8,0,0,2597.3
 xt_e6_both,2026-12-21,704254b+,both,detailed route,-81.2,,-40.9,0,0,5322.5,repairs under the model without any spacing rule: coupled setup tile -77.7 top -81.2 flat -77.0; hold SS -40.9/-31.4/-43.4 FF -8.3/-38.8/-33.8; tile power 4.792 mW; pins and outline as 1.3; spares 264 and 528
 xt_e7_tile,2026-12-21,704254b+,rename_tile,detailed route,,,,0,0,2377.8,E2 with TILE_RECOVER_POWER=100 on global routes: every recovery move taken back; no gain
 xt_e8_both,2026-12-21,704254b+,both,detailed route,-70.2,,-48.3,0,0,5327.6,E6 with SETUP_SLACK_MARGIN=40 and TOP_RECOVER_SETUP_MARGIN=40 (6 threads; the main line's settings): coupled setup tile -76.2 top -70.2 flat -48.9; hold FF -10.9/-42.1/-46.8 SS -36.2/-48.3/-42.9; power tile 4.816 mW top's own 18.703 mW; 11998 repair buffers in the top (baseline 7996); spares 264 and 528 reach 17.63 and 24.23 um; pins as 1.3
+xt_e8_signoff,2026-12-21,1a89cde,both,sign-off,94.5,0,13.6,,0,5327.6,signoff run of rename_tile and rename on run E8: every check passes but record (figures moved from the 1.4 rows) and the top's levels (follows the tile); setup +77.8/+94.5 ps hold FF +12.5/+13.6 ps; clock slew TT 48.2/42.6 ps; block 57.23 mW
+xt_e8_checks,2026-12-21,1a89cde,both,make checks,94.84,,12.55,,,,make checks on run E8: every own check passes but check-crosstalk; flat +94.84/+12.55 ps; insertion 334.9 ps skew 26.4 ps; SLVT 14.3%; IR 1.764% summed; 27 chains 14536 flops shift
+eqcheck_top_1_5,2026-12-21,a72c95b,rename,equivalence,,,,,,,make eqcheck-rename on the folded top: no answer (exit 2) in four jobs; the sign-off's equiv and rtl proofs of run E8's top stand in (6340 registers 828 outputs 3672 tile inputs)
+ci_local_1a89cde,2026-12-21,1a89cde,both,CI,,,,,,,make ci THREADS=4 on a fresh clone with an empty HOME: every step passed in 254 s wall (4 min 14 s overall)
