@@ -1,0 +1,56 @@
+# release 1.5: hold repair on the detailed routes under coupling, the stage of its own that pads the paths which
+# coupling speeds up at their capture end (implementation plan, section Signal integrity). The routes are extracted
+# with every coupling kept, as make check-crosstalk does; the clock nets' couplings are read twice, late at twice their
+# value and early not at all, and the data take the coupling model (set_signoff_aim with its coupling terms alone), so
+# that the repair sees the capturing clock late and the data and launching clock early. The new delay cells are
+# placed and routed incrementally. Sourced after the detailed route, before fill; the aim stays set, as the flow
+# keeps it in the database.
+# COUPLED_HOLD_MARGIN: hold slack to aim for under coupling, in the constraints' unit; empty for no stage
+# COUPLED_HOLD_CELLS: delay cells that this repair alone may use
+if { ![info exists ::env(COUPLED_HOLD_MARGIN)] || $::env(COUPLED_HOLD_MARGIN) eq "" } {
+  return
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set folder [file join $::env(RESULTS_DIR) coupled_hold]
+file mkdir $folder
+
+extract_parasitics -pairs -coupling_threshold 0 -ext_model_file $::env(RCX_RULES)
+write_spef [file join $folder all.spef]
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    lappend clock_nets [$net getName]
+  }
+}
+write_spef -nets [get_nets $clock_nets] [file join $folder clock.spef]
+read_spef -keep_capacitive_coupling [file join $folder all.spef]
+read_spef -keep_capacitive_coupling -max -coupling_reduction_factor 2 [file join $folder clock.spef]
+read_spef -keep_capacitive_coupling -min -coupling_reduction_factor 0 [file join $folder clock.spef]
+set_signoff_aim
+set_signoff_parts -fitted_terms 0 -layout 0 -noise_cures 0
+
+with_output_to_variable text { report_worst_slack -min -digits 1 }
+utl::info FLW 983 "coupled hold before the stage, both corners: [lindex $text end] ps"
+
+set freed {}
+if { [info exists ::env(COUPLED_HOLD_CELLS)] && $::env(COUPLED_HOLD_CELLS) ne "" } {
+  foreach pattern $::env(COUPLED_HOLD_CELLS) {
+    foreach cell [get_lib_cells -quiet */$pattern] { lappend freed $cell }
+  }
+  unset_dont_use $freed
+}
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(COUPLED_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+if { [llength $freed] > 0 } {
+  set_dont_use $freed
+}
+utl::info FLW 982 "coupled hold stage: [expr { [llength [$block getInsts]] - $before }] cells added"
+
+with_output_to_variable text { report_worst_slack -min -digits 1 }
+utl::info FLW 981 "coupled hold after the stage, before the new wires are routed, both corners: [lindex $text end] ps"
+detailed_route -output_drc [file join $::env(REPORTS_DIR) coupled_hold_drc.rpt]
