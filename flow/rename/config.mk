@@ -120,6 +120,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
 # hold repaired once more on the detailed routes: the floor of 5 ps plus the 1.5 ps by which the repair's own
 # extraction read the worst hold above the sign-off on a candidate without this step (6.9 against 5.4 ps), rounded up
 export TOP_ROUTED_HOLD_MARGIN ?= 7
+# release 1.5: hold repaired once more on the routes under coupling, clock late and early included, to this margin
+# (tools/coupled_hold_repair.tcl); empty for none. At 5 ps it added 6,219 delay cells at the top and took setup under
+# coupling from -70.2 to -95.8 ps (runs/crosstalk.rst, run E9), so the top has none
+export COUPLED_HOLD_MARGIN ?=
+export COUPLED_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 
 # ECO on the routed top: hold delay cells on setup paths below 30 ps at the slow corner go to SLVT where their
 # endpoint keeps 20 ps of hold at the fast corner (release 1.3, runs/spares.rst)

@@ -15,5 +15,8 @@ if { [info exists ::env(TOP_ROUTED_HOLD_MARGIN)] && $::env(TOP_ROUTED_HOLD_MARGI
   source $::env(FLOW_DIR)/../tools/top_routed_repair.tcl
 }
 
+# release 1.5: hold repair on the routes under coupling (COUPLED_HOLD_MARGIN, tools/coupled_hold_repair.tcl)
+source $::env(FLOW_DIR)/../tools/coupled_hold_repair.tcl
+
 # every spare cell still there after routing
 source $::env(FLOW_DIR)/spare_check.tcl

@@ -79,7 +79,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename_tile/grt_recover.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-# every spare cell still there after routing
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/spare_check.tcl
+# hold repair on the routes under coupling (clock late and early included) to 5 ps, which closed the tile's hold at
+# FF under coupling for 1% of power (runs/crosstalk.rst, run E9), then every spare cell still there after routing
+export COUPLED_HOLD_MARGIN ?= 5
+export COUPLED_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename_tile/detail_route.tcl
 
 export SKIP_REPORT_METRICS = 1
