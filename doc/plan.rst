@@ -279,6 +279,11 @@ every data net                    repair under the coupling model (``COUPLING_AI
                                   edges; the layout tool's own buffering against crosstalk stays off
 (the top's detailed routing)      runs without the aim, which would lead the dispatch wires off the tiles at their die
                                   pins (101 shorts left on run E2)
+hold paths that coupling speeds   in the tile, a hold repair of its own on the routes under coupling, the clock's
+up                                share included (``COUPLED_HOLD_MARGIN=5``, ``tools/coupled_hold_repair.tcl``); at
+                                  the top none, since there it added 6,219 delay cells and cost setup (run E9)
+setup paths                       every setup repair keeps 40 ps under the model for the clock's share, which the
+                                  model leaves out (``SETUP_SLACK_MARGIN=40``, run E8)
 ================================= ===================================================================================
 
 Repeater spacing under coupling

@@ -273,6 +273,35 @@ from its input pins, whose budgets (400 ps for the wakeup tags, 450 ps for the b
 is now its own input ports: the wakeup inputs (144 ends, -70.2 ps), decode and dispatch (49 ends, -61.4 ps) and
 retire (21 ends, -51.3 ps).
 
+E9, both levels: E8 with hold repaired on the routes under coupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause: the flow's hold repairs see neither the clock's share nor, on the routes, the coupling of the data. Fix: a
+stage of its own after the detailed route (``COUPLED_HOLD_MARGIN=5``, ``tools/coupled_hold_repair.tcl``): the routes
+extracted with their couplings, the clock nets read late at twice and early at none of their couplings, the data
+under the model, hold repaired to 5 ps with the kit's delay cells, placed and routed incrementally. Run from E8's
+global routes (the top kept E8's tile views, the flat session took E9's tile).
+
+====== ====== ====== ========== =========== ============== ===========
+Scope  Corner Check  Plain      Coupled     Failing ends   E8
+====== ====== ====== ========== =========== ============== ===========
+tile   SS     setup  +55.1 ps   -77.4 ps    241            -76.2 ps
+tile   SS     hold   +48.9 ps   -13.9 ps    13             -36.2 ps
+tile   FF     hold   +14.9 ps   +0.0 ps     0              -10.9 ps
+top    SS     setup  +48.9 ps   -95.8 ps    609            -70.2 ps
+top    SS     hold   +40.4 ps   -23.2 ps    13             -48.3 ps
+top    FF     hold   +12.3 ps   -29.7 ps    125            -42.1 ps
+flat   SS     setup  +53.2 ps   -98.5 ps    683            -48.9 ps
+flat   SS     hold   +40.4 ps   -27.0 ps    18             -42.9 ps
+flat   FF     hold   +12.3 ps   -25.7 ps    77             -46.8 ps
+====== ====== ====== ========== =========== ============== ===========
+
+The tile took 462 delay cells and its hold at FF under coupling closed; the 13 ends left at SS are the readout's
+path from ``ro_index`` to ``ro_data`` through the tile, port to port. Tile power 4.868 mW (E8 4.816). The top found
+5,399 ends below the margin and took 6,219 delay cells (cell area 5,727.4 um², +7.5%); its hold improved, but the
+ports' paths, whose setup under coupling fails as well, keep their misses, and setup under coupling lost 25.6 ps at
+the top and 49.6 ps flat. The stage is therefore on in the tile and off at the top.
+
 What limits the port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
