@@ -142,15 +142,18 @@ tool's coupling model (implementation plan, section Signal integrity; runs/cross
 what the main line holds now, for the chip:
 
 - Function: that of release 1.4, now from ``rtl/`` itself; the top's and the tile's ports, their order, layers and
-  places and both outlines are those of release 1.3 (``make compare-pins`` of runs E6 and E8 against a release 1.3 build:
+  places and both outlines are those of release 1.3 (``make compare-pins`` of runs E6, E8 and E10 against a release 1.3 build:
   516 tile pins and 1,879 top pins, outlines equal). Both levels are placed and routed again, so every mask changes and
   the views of releases 1.3 and 1.4 do not apply to a 1.5 build.
-- Spares: 264 in the tile and 528 in the top, in 12 and 24 clusters, worst reach 17.63 and 24.23 um (run E8), all
+- Spares: 264 in the tile and 528 in the top, in 12 and 24 clusters, worst reach 17.63 and 23.84 um (run E10), all
   unused; the 1.4 ECO's three used spares are ordinary logic again in a 1.5 build.
-- Crosstalk: the repairs of both levels aim at the layout tool's coupling model, which moves the data's edges. Neither
-  level meets setup or hold under that model yet (runs/crosstalk.rst), so a chip-level signal-integrity analysis
-  should take the block's own figures as open. Coupling between the top's wires and the tiles (the top's M7 over the
-  tiles, the top's M4 and M6 beside the tiles' spine edges) is extracted by neither level and is unchecked.
-- Power at the peak workload rises with the repairs under the model (run E8: tile 4.82 mW against 4.351, the top's own
-  18.70 mW against 17.38 on the baseline); the envelope in section Power is that of release 1.4 until 1.5 is
-  released.
+- Crosstalk: the repairs of both levels aim at the layout tool's coupling model, which moves the data's edges, and
+  the tile repairs hold on its routes under coupling. Neither level meets setup under that model yet, nor the top
+  hold (runs/crosstalk.rst, run E10), so a chip-level signal-integrity analysis should take the block's figures as
+  open; the top's input ports are the worst class, through the clock's spread between their budgets' reference
+  register and the capturing registers. Coupling between the top's wires and the tiles (the top's M7 over the tiles,
+  the top's M4 and M6 beside the tiles' spine edges) is extracted by neither level and is unchecked.
+- Power at the peak workload rises with the repairs under the model (run E10: tile 4.87 mW against 4.351, the top's
+  own 18.59 mW against 17.38 on the baseline, the block 57.53 mW against 51.96 in 1.4); the envelope in section
+  Power is that of release 1.4 until 1.5 is released. Timing without coupling has more room than in 1.4 (setup
+  +91.5 ps at the top, hold +11.4 ps at FF) and the top's worst clock slew at TT is 26.2 ps.

@@ -96,6 +96,6 @@ Release 1.3 adds spare cells to both levels (implementation plan, section Spare 
 
 For release 1.4 the spare report counts a spare as used once an input is off its cluster's tie net or its output has a load, names each used one with its nets, and fails on a used spare that the level's list of used spares (``eco/error_stop/spares_used.txt`` for the ECO) does not name, or on a listed one that is unused. ``make compare-masks`` compares the ECO's GDS with the 1.3 GDS layer by layer and cell by cell, lists the masks whose merged geometry differs, and fails on a changed base layer, a changed layer at or above M8 and V7, or a moved, added or removed cell. ``make drc-eco-region`` cuts both GDS files to every changed metal and via shape with 2 um around it and runs the kit's rule deck on both cuts; a marker of the ECO's cut that the released cut lacks fails, except for the deck's rules that a via be exactly as wide as the metal above (``V2.M3.AUX.2`` and the like), which the router's vias break all over the release and which are counted and listed instead. ``make checks-error-stop`` runs all three on the ECO with the project's other checks, and ``make check-faults`` shows each failing: a used NAND2 that no list names and a list that names an unused one (spare report), a cell moved by one site (mask comparison; an added M3 wire passes with M3 alone listed), and a 12 nm M3 square, below the layer's width and area (region DRC).
 
-Release 1.5 folds the release 1.4 patches into ``rtl/``, ``model/`` and ``tb/``. ``test=error_stop`` runs with the top's ten other runs in its design file, and the top's coverage and mutants ran again on the folded sources (``make function-rename``, commit baa6a4c): lines 99.3%, branches 95.8%, 28 of 30 mutants caught and 19 of 20 in control logic, the same three survivors as in releases 1.3 and 1.4 (section Mutants). No better test was written for them: each is invisible at the ports under legal traffic, for the reasons given there. The mask comparison and the region DRC left the main line with the ECO, and the spare report has no list of used spares, since no spare is used. ``make eqcheck-rename`` is to prove the top's synthesis netlist against its RTL, the tile a black box in both; it ended without an answer in each of its jobs (tools/README.rst, section Equivalence of the top), so it stands open. The sign-off's proofs stand in for it on the top of run E8 (runs/crosstalk.rst): ``equiv`` proved the final netlist's 828 outputs, 6,340 registers (next states, clocks, edges, resets) and 3,672 tile inputs equal to the synthesis netlist, and ``rtl`` proved the same 828, 6,340 and 3,672 equal to the folded RTL, both with ``scan_en`` at 0 and the scan outputs left out, so the synthesis netlist equals the RTL on those points.
+Release 1.5 folds the release 1.4 patches into ``rtl/``, ``model/`` and ``tb/``. ``test=error_stop`` runs with the top's ten other runs in its design file, and the top's coverage and mutants ran again on the folded sources (``make function-rename``, commit baa6a4c): lines 99.3%, branches 95.8%, 28 of 30 mutants caught and 19 of 20 in control logic, the same three survivors as in releases 1.3 and 1.4 (section Mutants). No better test was written for them: each is invisible at the ports under legal traffic, for the reasons given there. The mask comparison and the region DRC left the main line with the ECO, and the spare report has no list of used spares, since no spare is used. ``make eqcheck-rename`` is to prove the top's synthesis netlist against its RTL, the tile a black box in both; it ended without an answer in each of its jobs (tools/README.rst, section Equivalence of the top), so it stands open. The sign-off's proofs stand in for it on the tops of runs E8 and E10 (runs/crosstalk.rst): ``equiv`` proved the final netlist's 828 outputs, 6,340 registers (next states, clocks, edges, resets) and 3,672 tile inputs equal to the synthesis netlist, and ``rtl`` proved the same 828, 6,340 and 3,672 equal to the folded RTL, both with ``scan_en`` at 0 and the scan outputs left out, so the synthesis netlist equals the RTL on those points.
 
 ``make check-crosstalk`` times both routed levels and the flat block under the layout tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It fails below its targets, on a level whose coupled capacitance reads zero, where no slack moves between the timing without and with coupling, where a side of the worst register path moves against the direction that the analysis asks, and where the flat session lacks any level's capacitance. ``make check-crosstalk-fault`` times the tile on a copy of its extraction whose couplings are all written as ground (``tests/cases/spef_grounded.py``), and the check fails on the tile's zero coupled capacitance. ``make level-coupling`` measures the coupling between the levels that neither extraction sees; it is a report, not a check.

@@ -302,6 +302,43 @@ path from ``ro_index`` to ``ro_data`` through the tile, port to port. Tile power
 ports' paths, whose setup under coupling fails as well, keep their misses, and setup under coupling lost 25.6 ps at
 the top and 49.6 ps flat. The stage is therefore on in the tile and off at the top.
 
+E10, both levels: the main line's settings at 8 threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E8's settings with the tile's hold stage of E9, built from synthesis with ``make pnr-all THREADS=8`` (commit 3845eb2,
+5.3 minutes), as a release build is:
+
+====== ====== ====== ========== =========== ============== ===========
+Scope  Corner Check  Plain      Coupled     Failing ends   E8
+====== ====== ====== ========== =========== ============== ===========
+tile   SS     setup  +55.1 ps   -77.4 ps    241            -76.2 ps
+tile   SS     hold   +48.9 ps   -13.9 ps    13             -36.2 ps
+tile   FF     hold   +14.9 ps   +0.0 ps     0              -10.9 ps
+top    SS     setup  +94.9 ps   -64.1 ps    174            -70.2 ps
+top    SS     hold   +31.7 ps   -40.3 ps    219            -48.3 ps
+top    FF     hold   +11.8 ps   -34.8 ps    1,181          -42.1 ps
+flat   SS     setup  +93.4 ps   -47.8 ps    100            -48.9 ps
+flat   SS     hold   +31.7 ps   -36.7 ps    127            -42.9 ps
+flat   FF     hold   +11.8 ps   -37.9 ps    1,084          -46.8 ps
+====== ====== ====== ========== =========== ============== ===========
+
+In shift mode hold under coupling is -57.0 ps at FF and -64.5 ps at SS at the top (-59.7 and -57.9 ps flat), on the
+scan links; the tile's is as in functional mode. The spine buses are all but closed (map writes -8.3 ps over 7 ends,
+wakeups -1.8 ps over 3); the classes left are the top's input ports (wakeup 83 ends, -64.1 ps; decode and dispatch
+61 ends, -51.6 ps; retire 10 ends, -51.5 ps) and hold. 12,093 repair buffers in the top; spares 264 and 528, worst
+reach 17.63 and 23.84 um; pins and outlines as a release 1.3 build; the top's M7 over the tiles 79,630 um with 330,084
+crossings of tile M6 signal wires, and 315.0 um of top M4 and M6 beside 341 tile edge wires.
+
+Sign-off of run E10 (``signoff run ... --record`` of both levels on its databases, from a working tree of commit
+8a49ca0): SIGNOFF PASS for ``rename_tile`` (26 passed) and ``rename`` (28 passed), the record check not applicable
+since the run wrote the rows now in runs/signoff.csv, and ``lock`` not applicable since the working tree lay outside
+the repository's folder. Setup at SS +77.9 ps in the tile and +91.5 ps at the top, hold at FF +14.1 and +11.4 ps (at SS
++47.1 and +30.8 ps) in both modes, worst clock slew at TT 48.5 and 26.2 ps, tile power 4.868 mW, block power
+57.53 mW of which the tiles' 38.94, so the top's own 18.59 mW. ``make checks`` on the same databases: flat timing
++92.77 ps setup and +11.39 ps hold in four sessions, insertion 330.0 ps and skew 30.3 ps, SLVT share 17.5%, IR drop
+1.648% summed, scan shift through 27 chains and 14,536 flops, spares as above; every own check passes but
+``check-crosstalk``.
+
 What limits the port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -362,8 +399,11 @@ Where it stands
 ---------------
 
 No run meets the targets of release 1.5 under coupling. The repairs under the model took the spine buses from
--211.4 ps to between -11.6 and -30.7 ps and the flat block from -328.7 to -48.9 ps, but every level still misses
-setup and hold under coupling, and with them the tile's power rises 9 to 10% and the top's 8 to 10%, above the power
-targets. Three kinds of attempt stand for each miss: the repairs under the model (E1, E2, E4, E6), rules and tree
-shapes for the clock and the loop bits (E1 to E4, E6), and margins for the clock's share in the repairs (E5 for hold,
-E8 for setup). The misses are listed in ``signoff/pending`` with their best figures and what limits each.
+-211.4 ps to within 8.3 ps of closing, the flat block's setup from -328.7 to -47.8 ps, and, with a hold repair of its
+own on the routes, the tile's hold at FF to +0.0 ps; but setup misses at every level and hold at the top and flat,
+the tile's power is 12% above the baseline's against a 5% target, and the top's repair buffers are 12,093 against
+8,650. Three kinds of attempt stand for each miss: the repairs under the model (E1, E2, E4, E6), rules and tree shapes
+for the clock and the loop bits (E1 to E4, E6), and margins or stages for the clock's share (E5 and E9 for hold, E8
+for setup). What is left is the clock's spread on paths between a port's reference register and the register that
+captures, which the budgets of the ports and of the tile's inputs do not leave room for under this model. The misses
+are listed in ``signoff/pending`` with their best figures and what limits each.

@@ -85,3 +85,8 @@ xt_e8_signoff,2026-12-21,1a89cde,both,sign-off,94.5,0,13.6,,0,5327.6,signoff run
 xt_e8_checks,2026-12-21,1a89cde,both,make checks,94.84,,12.55,,,,make checks on run E8: every own check passes but check-crosstalk; flat +94.84/+12.55 ps; insertion 334.9 ps skew 26.4 ps; SLVT 14.3%; IR 1.764% summed; 27 chains 14536 flops shift
 eqcheck_top_1_5,2026-12-21,a72c95b,rename,equivalence,,,,,,,make eqcheck-rename on the folded top: no answer (exit 2) in four jobs; the sign-off's equiv and rtl proofs of run E8's top stand in (6340 registers 828 outputs 3672 tile inputs)
 ci_local_1a89cde,2026-12-21,1a89cde,both,CI,,,,,,,make ci THREADS=4 on a fresh clone with an empty HOME: every step passed in 254 s wall (4 min 14 s overall)
+xt_e9_both,2026-12-21,474f020+,both,detailed route,-95.8,,-23.2,0,0,5727.4,E8 with hold repaired on the routes under coupling (COUPLED_HOLD_MARGIN=5) at both levels: tile hold FF +0.0 SS -13.9 (462 cells; 4.868 mW); top hold FF -29.7 SS -23.2 but 6219 cells and setup -95.8 (flat -98.5); the stage stays in the tile only
+xt_e10_both,2026-12-21,3845eb2,both,detailed route,-64.1,,-40.3,0,0,5304.0,the main line's settings: make pnr-all THREADS=8 in 5.3 minutes; coupled setup tile -77.4 top -64.1 flat -47.8; hold FF +0.0/-34.8/-37.9 SS -13.9/-40.3/-36.7 (shift at the top -57.0/-64.5); 12093 repair buffers; spares reach 17.63 and 23.84 um; pins as 1.3
+xt_e10_signoff,2026-12-21,8a49ca0,both,sign-off (--record),91.5,0,11.4,,0,5304.0,signoff run --record of both levels on run E10: SIGNOFF PASS rename_tile (26 passed) and rename (28 passed); setup +77.9/+91.5 ps hold FF +14.1/+11.4 ps; clock slew TT 48.5/26.2 ps; tile 4.868 mW; top's own 18.59 mW; rows copied into runs/signoff.csv
+xt_e10_checks,2026-12-21,8a49ca0,both,make checks,92.77,,11.39,,,,make checks on run E10: every own check passes but check-crosstalk; flat +92.77/+11.39 ps; insertion 330.0 ps skew 30.3 ps; SLVT 17.5%; IR 1.648% summed; 27 chains 14536 flops shift
+check_faults_8a49ca0,2026-12-21,8a49ca0,both,make check-faults,,,,,,,make check-faults on the baseline build: all 21 faults caught in 71 s (check-crosstalk-fault among them)

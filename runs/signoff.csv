@@ -11,20 +11,20 @@ rename,bench_ops_per_cycle,8
 rename,bench_steady_end_ns,2365.3
 rename,bench_steady_start_ns,143.3
 rename,bench_wakeup_tags_per_cycle,11
-rename,cell_area_um2,4934.57
+rename,cell_area_um2,5304
 rename,core_area_um2,14020.4
 rename,die_area_um2,49900.6
 rename,excepted_endpoints,116
 rename,exceptions,12
-rename,hold_slack_ns,0.008327
+rename,hold_slack_ns,0.01139
 rename,max_delays_ns,1.111
 rename,period_ns,1.111
-rename,power_mw,51.9625
-rename,setup_slack_ns,0.033621
-rename,synth_cells,23058
+rename,power_mw,57.5311
+rename,setup_slack_ns,0.091494
+rename,synth_cells,22957
 rename,throughput_gops,7.20072
 rename,timed_endpoints,35134
-rename,wire_length_um,489556
+rename,wire_length_um,492863
 rename_error_stop,bench_envelope_all_flags_ops_per_cycle,3.2
 rename_error_stop,bench_envelope_all_flags_short_ops_per_cycle,5.633
 rename_error_stop,bench_envelope_flags3_ops_per_cycle,8
@@ -89,15 +89,15 @@ rename_tile,bench_ops_per_cycle,8
 rename_tile,bench_steady_end_ns,2365.3
 rename_tile,bench_steady_start_ns,143.3
 rename_tile,bench_wakeup_tags_per_cycle,11
-rename_tile,cell_area_um2,2279.58
+rename_tile,cell_area_um2,2441.71
 rename_tile,core_area_um2,3923.77
 rename_tile,die_area_um2,4060.24
 rename_tile,excepted_endpoints,0
 rename_tile,exceptions,2
-rename_tile,hold_slack_ns,0.010965
+rename_tile,hold_slack_ns,0.014116
 rename_tile,period_ns,1.111
-rename_tile,power_mw,4.3514
-rename_tile,setup_slack_ns,0.042177
+rename_tile,power_mw,4.86779
+rename_tile,setup_slack_ns,0.077859
 rename_tile,synth_cells,16603
 rename_tile,timed_endpoints,4340
-rename_tile,wire_length_um,148223
+rename_tile,wire_length_um,159298
