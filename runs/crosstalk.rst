@@ -234,7 +234,7 @@ E7, tile: E2 with power recovery under the model
 
 Fix: ``TILE_RECOVER_POWER=100`` (``flow/rename_tile/grt_recover.tcl``, as the top's recovery) after the repair on
 global routes. The flow's own ``RECOVER_POWER`` stops in a session with two corners, where its power report names no corner, hence the tile's own
-step. Result: every move of the recovery was taken back (the table's rows end in ``x``), area unchanged; no gain.
+step. Result: every move of the recovery was taken back (the table's rows end in ``x``), area unchanged; no gain. The step left the main line after commit 168f0d7, where it stands.
 
 E8, both levels: E6 with a setup margin for the clock's share
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,11 +70,6 @@ export CLOCK_NDR ?= 0
 # every setup repair keeps 40 ps under the model for the clock's share of a path under coupling, which the model
 # leaves out (up to 38 ps on the worst paths of run E6)
 export SETUP_SLACK_MARGIN ?= 40
-# after the repair on global routes, cells go back for power where setup keeps TILE_RECOVER_SETUP_MARGIN under the
-# model (empty: no recovery)
-export TILE_RECOVER_POWER ?=
-export TILE_RECOVER_SETUP_MARGIN ?= 0
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rename_tile/grt_recover.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
