@@ -90,3 +90,5 @@ xt_e10_both,2026-12-21,3845eb2,both,detailed route,-64.1,,-40.3,0,0,5304.0,the m
 xt_e10_signoff,2026-12-21,8a49ca0,both,sign-off (--record),91.5,0,11.4,,0,5304.0,signoff run --record of both levels on run E10: SIGNOFF PASS rename_tile (26 passed) and rename (28 passed); setup +77.9/+91.5 ps hold FF +14.1/+11.4 ps; clock slew TT 48.5/26.2 ps; tile 4.868 mW; top's own 18.59 mW; rows copied into runs/signoff.csv
 xt_e10_checks,2026-12-21,8a49ca0,both,make checks,92.77,,11.39,,,,make checks on run E10: every own check passes but check-crosstalk; flat +92.77/+11.39 ps; insertion 330.0 ps skew 30.3 ps; SLVT 17.5%; IR 1.648% summed; 27 chains 14536 flops shift
 check_faults_8a49ca0,2026-12-21,8a49ca0,both,make check-faults,,,,,,,make check-faults on the baseline build: all 21 faults caught in 71 s (check-crosstalk-fault among them)
+ci_168f0d7,2026-12-21,168f0d7,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci exit 0 after 239 s
+tile_rebuild_49fdb7c,2026-12-21,49fdb7c,rename_tile,build,,,,,,,make pnr-tile-final THREADS=8 after the power recovery left: 6_final.def netlist and SPEF byte for byte those of run E10
