@@ -7,6 +7,8 @@
 # keeps it in the database.
 # COUPLED_HOLD_MARGIN: hold slack to aim for under coupling, in the constraints' unit; empty for no stage
 # COUPLED_HOLD_CELLS: delay cells that this repair alone may use
+# COUPLED_HOLD_SKIP_FROM: input ports whose paths this stage leaves unpadded (hold from them is out of the stage's view
+# while it runs, and timed again after it); empty for none
 if { ![info exists ::env(COUPLED_HOLD_MARGIN)] || $::env(COUPLED_HOLD_MARGIN) eq "" } {
   return
 }
@@ -31,6 +33,13 @@ read_spef -keep_capacitive_coupling -min -coupling_reduction_factor 0 [file join
 set_signoff_aim
 set_signoff_parts -fitted_terms 0 -layout 0 -noise_cures 0
 
+set skipped {}
+if { [info exists ::env(COUPLED_HOLD_SKIP_FROM)] && [string trim $::env(COUPLED_HOLD_SKIP_FROM)] ne "" } {
+  set skipped [get_ports $::env(COUPLED_HOLD_SKIP_FROM)]
+  set_false_path -hold -from $skipped
+  utl::info FLW 930 "coupled hold stage: paths from [llength $skipped] input ports ($::env(COUPLED_HOLD_SKIP_FROM)) left unpadded"
+}
+
 with_output_to_variable text { report_worst_slack -min -digits 1 }
 utl::info FLW 983 "coupled hold before the stage, both corners: [lindex $text end] ps"
 
@@ -53,4 +62,7 @@ utl::info FLW 982 "coupled hold stage: [expr { [llength [$block getInsts]] - $be
 
 with_output_to_variable text { report_worst_slack -min -digits 1 }
 utl::info FLW 981 "coupled hold after the stage, before the new wires are routed, both corners: [lindex $text end] ps"
+if { [llength $skipped] } {
+  unset_path_exceptions -hold -from $skipped
+}
 detailed_route -output_drc [file join $::env(REPORTS_DIR) coupled_hold_drc.rpt]

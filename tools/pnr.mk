@@ -158,6 +158,12 @@ pnr-images:
 	$(PYTHON) $(PNR_ROOT)/flow/mark_spares.py $(PNR_BUILD)/rename_tile_cells.png --def $(PNR_TILE_RESULTS)/6_final.def \
 		--out $(PNR_BUILD)/rename_tile_spares.png
 	convert $(PNR_BUILD)/rename_tile_spares.png -resize 500x500 -colors 16 PNG8:$(PNR_IMAGES)/rename_tile_spares.png
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(PNR_ROOT)/flow IMAGE_DEF=$(PNR_TOP_ECO)/6_final.def IMAGE_LEFS=$(PNR_TILE_RESULTS)/rename_tile.lef \
+		IMAGE_SPINE="$$($(PYTHON) -c 'import json,sys; print(*json.load(open(sys.argv[1]))["spine"])' $(PNR_FLOORPLAN)/floorplan.json)" \
+		IMAGE_WIDTH=1800 IMAGE_PNG=$(PNR_BUILD)/rename_spine.png IMAGE_NETS=$(PNR_BUILD)/rename_spine_nets.txt \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(PNR_ROOT)/flow/rename/spine_image.tcl > $(PNR_BUILD)/rename_spine_image.log 2>&1
+	cat $(PNR_BUILD)/rename_spine_nets.txt
+	convert $(PNR_BUILD)/rename_spine.png -resize 1000x -colors 16 PNG8:$(PNR_IMAGES)/rename_spine.png
 
 # global route estimate on the repaired placement, for congestion
 pnr_route = FLOORPLAN_TCL=$(PNR_FLOORPLAN)/floorplan.tcl ROUTE_ODB=$(call pnr_results,$(1))/3_6_place_repair_timing.odb \
