@@ -1,6 +1,9 @@
 # spare flops onto the built tree
 source $::env(FLOW_DIR)/spare_leaf.tcl
 
+# scan chains in the order of the tree's leaves (SCAN_LEAF_ORDER)
+source $::env(FLOW_DIR)/scan_leaf_order.tcl
+
 # routing rules of the clock nets (CLOCK_NDR)
 source $::env(FLOW_DIR)/clock_ndr.tcl
 

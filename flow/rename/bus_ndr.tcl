@@ -8,51 +8,10 @@ if { [info exists ::env(BUS_NDR_PINS)] && [string trim $::env(BUS_NDR_PINS)] ne 
   if { [$block findNonDefaultRule bus_space] eq "NULL" } {
     create_ndr -name bus_space -spacing *2
   }
-  set bits 0
-  set nets {}
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] } {
-        continue
-      }
-      set match 0
-      foreach prefix $::env(BUS_NDR_PINS) {
-        if { [string match ${prefix}* $pin] } {
-          set match 1
-        }
-      }
-      if { !$match } {
-        continue
-      }
-      incr bits
-      # back through the repeaters of the bit
-      for { set depth 0 } { $net ne "NULL" && $depth < 20 } { incr depth } {
-        dict set nets [$net getName] 1
-        set next "NULL"
-        foreach driver [$net getITerms] {
-          if { ![$driver isOutputSignal] } {
-            continue
-          }
-          set master [$driver getInst]
-          if { [regexp {^(BUF|INV|HB)} [[$master getMaster] getName]] } {
-            foreach input [$master getITerms] {
-              if { [$input isInputSignal] } {
-                set next [$input getNet]
-              }
-            }
-          }
-        }
-        set net $next
-      }
-    }
-  }
-  foreach name [dict keys $nets] {
+  source $::env(FLOW_DIR)/rename/bus_nets.tcl
+  lassign [spine_bus_nets $block $::env(BUS_NDR_PINS)] bits nets
+  foreach name $nets {
     assign_ndr -ndr bus_space -net $name
   }
-  utl::info FLW 986 "bus rule: [dict size $nets] nets of $bits tile pins ($::env(BUS_NDR_PINS)) double spacing"
+  utl::info FLW 986 "bus rule: [llength $nets] nets of $bits tile pins ($::env(BUS_NDR_PINS)) double spacing"
 }

@@ -108,6 +108,10 @@ export BUS_NDR_PINS ?=
 # every setup repair keeps 40 ps under the model for the clock's share of a path under coupling, which the model
 # leaves out (35 to 57 ps on the worst paths of run E6)
 export SETUP_SLACK_MARGIN ?= 40
+# scan chains reordered by the built tree's leaves before the repairs after the tree (flow/scan_leaf_order.tcl): links
+# between leaf nets fell from 3,905 to 2,054, the scan links' repair buffers from 2,861 to 1,241, and no hold path from a
+# register fails under coupling at SS (runs/crosstalk.rst, run E13)
+export SCAN_LEAF_ORDER ?= 1
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -121,9 +125,13 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
 # extraction read the worst hold above the sign-off on a candidate without this step (6.9 against 5.4 ps), rounded up
 export TOP_ROUTED_HOLD_MARGIN ?= 7
 # release 1.5: hold repaired once more on the routes under coupling, clock late and early included, to this margin
-# (tools/coupled_hold_repair.tcl); empty for none. At 5 ps it added 6,219 delay cells at the top and took setup under
-# coupling from -70.2 to -95.8 ps (runs/crosstalk.rst, run E9), so the top has none
+# (tools/coupled_hold_repair.tcl); empty for none. On every path at 5 ps it added 6,219 delay cells at the top and took
+# setup under coupling from -70.2 to -95.8 ps (runs/crosstalk.rst, run E9). Leaving the inputs of the core clock's
+# budgets unpadded (COUPLED_HOLD_SKIP_FROM), whose hold and setup under coupling both hang on the budgets' reference
+# register, it still added 4,439 cells, mostly on paths that make check-crosstalk finds met, and took the top's hold
+# under coupling at FF only from -40.2 to -36.0 ps (run E14); so the top has none
 export COUPLED_HOLD_MARGIN ?=
+export COUPLED_HOLD_SKIP_FROM ?= dec_* dsp_credit wk_* rt_* fl_* scan_in*
 export COUPLED_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 
 # ECO on the routed top: hold delay cells on setup paths below 30 ps at the slow corner go to SLVT where their

@@ -70,6 +70,9 @@ export CLOCK_NDR ?= 0
 # every setup repair keeps 40 ps under the model for the clock's share of a path under coupling, which the model
 # leaves out (up to 38 ps on the worst paths of run E6)
 export SETUP_SLACK_MARGIN ?= 40
+# scan chains reordered by the built tree's leaves (flow/scan_leaf_order.tcl): off in the tile, whose hold under
+# coupling at FF is closed without it and whose scan links took 157 repair buffers (runs/crosstalk.rst, run E12)
+export SCAN_LEAF_ORDER ?= 0
 
 # routing
 export MIN_ROUTING_LAYER = M2
