@@ -1,16 +1,9 @@
 # release 1.5: a picture of the routed top's spine (implementation plan, section Signal integrity), M4 and M6 only,
 # with the one-cycle loop's map-write and flag-write bits highlighted (the bits that the plan rules first) and every
 # signal net that carries a non-default routing rule in a second colour; the wakeup and restore bits are counted only
-# run in the GUI (highlights need it), off screen; FLOW_DIR, IMAGE_DEF, IMAGE_LEFS, IMAGE_SPINE (x0 y0 x1 y1 in um), IMAGE_WIDTH, IMAGE_PNG; IMAGE_NETS lists the nets by class
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $platform/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(IMAGE_LEFS) {
-  read_lef $lef
-}
-read_def $::env(IMAGE_DEF)
+# run in the GUI (highlights need it), off screen; FLOW_DIR, IMAGE_DEF, IMAGE_LEFS, IMAGE_SPINE (x0 y0 x1 y1 in um),
+# IMAGE_WIDTH, IMAGE_PNG; IMAGE_NETS lists the nets by class
+source $::env(FLOW_DIR)/image_layout.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/rename/bus_nets.tcl
 
