@@ -281,9 +281,14 @@ every data net                    repair under the coupling model (``COUPLING_AI
                                   pins (101 shorts left on run E2)
 hold paths that coupling speeds   in the tile, a hold repair of its own on the routes under coupling, the clock's
 up                                share included (``COUPLED_HOLD_MARGIN=5``, ``tools/coupled_hold_repair.tcl``); at
-                                  the top none, since there it added 6,219 delay cells and cost setup (run E9)
+                                  the top none, since there it added 6,219 delay cells and cost setup (run E9), and
+                                  4,439 with the input ports left out for 4.2 ps of hold (run E14)
 setup paths                       every setup repair keeps 40 ps under the model for the clock's share, which the
                                   model leaves out (``SETUP_SLACK_MARGIN=40``, run E8)
+scan links at the top              chains reordered once the tree is built, so that a link joins flops of one leaf
+                                  where it can (``SCAN_LEAF_ORDER=1``, ``flow/scan_leaf_order.tcl``): links between
+                                  leaves 3,905 to 2,054, their hold buffers 2,054 to 654, repair buffers 12,093 to
+                                  9,992 (run E13); the tile keeps its stitched chains (run E12)
 ================================= ===================================================================================
 
 Repeater spacing under coupling

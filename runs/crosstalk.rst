@@ -339,6 +339,74 @@ the repository's folder. Setup at SS +77.9 ps in the tile and +91.5 ps at the to
 1.648% summed, scan shift through 27 chains and 14,536 flops, spares as above; every own check passes but
 ``check-crosstalk``.
 
+E11 to E13: scan chains in the order of the clock tree's leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. The chains are stitched by location at global placement, before the tree exists. On run E10, 3,779 of the
+top's 6,025 scan links (63%) joined flops on two different leaf nets, and 2,054 of those carried hold buffers against
+108 of the 2,246 links within one leaf; in the tile 157 of 314 against 3 of 703. A link between leaves meets the
+spread of the two leaves' clocks, which coupling widens (review row X2), so the scan links held 2,861 of the top's
+12,093 repair buffers and most of the shift mode's hold misses.
+
+Fix. ``flow/scan_leaf_order.tcl`` (``SCAN_LEAF_ORDER``) reorders each chain once the tree is built, before the repairs
+after the tree, with no buffer yet on a link. A chain keeps its flops, its head's scan-in net and its last flop, so
+its ports, length, inverter and the rule that no chain ends on a synchronizer's first stage stay as stitched; only
+the order inside changes. ``make check-scan`` traces and shifts the chains of the layout, so it judges the new order
+as it judged the old.
+
+- E11 (both levels, the working tree of commit 142c3b6 with a first form of the script, not committed, that put the
+  leaves in the order of their flops' mean place in the chain and each leaf's flops in stitched order): links between
+  leaves fell to 1,320 at the top and 94 in the tile, but the top's scan wiring grew from 9.7 to 20.8 mm, with 216
+  links over 20 um and one of 142.5 um. Repair buffers in the top 9,112. The tile's plain setup fell to +10.1 ps
+  (E10 +55.1) and under coupling to -111.3 ps on the readout path from ``ro_index`` to ``ro_data``, port to port,
+  whose slack moves with any change that the tile's repairs see. At the top under coupling: setup -73.0 ps, hold
+  -35.0 ps at FF and -42.1 ps at SS in both modes, flat setup -57.1 ps.
+- E12 (both levels, the same working tree with the order of the committed script: from the head, the next flop is
+  the nearest of the next 32 in stitched order, a change of leaf counting as 10 um more): links between leaves 1,957
+  at the top and 144 in the tile, the top's scan wiring 11.8 mm with none over 66 um; at the top under coupling setup
+  -65.9 ps, hold -33.6 ps at FF and -46.0 ps at SS in both modes, 10,135 repair buffers. The tile's readout path came out at -7.3 ps plain, so the
+  tile's sign-off would fail; its hold under coupling met at FF and SS (+0.0 and +0.7 ps) but its scan links had held
+  only 157 buffers. The tile therefore keeps its stitched chains.
+- E13 (the top alone, ``make pnr-all THREADS=8`` of commit 640d71c's settings; the tile byte for byte run E10's):
+  links between leaves 2,054 of 6,032 at the top, scan wiring 11.5 mm (longest link 45.0 um), links between leaves
+  with hold buffers 654 (E10 2,054).
+
+================ ====== ====== ========== =========== ============== ===========
+Scope            Corner Check  Plain      Coupled     Failing ends   E10
+================ ====== ====== ========== =========== ============== ===========
+top              SS     setup  +87.5 ps   -46.9 ps    113            -64.1 ps
+top              SS     hold   +31.1 ps   -53.0 ps    529            -40.3 ps
+top              FF     hold   +11.4 ps   -40.2 ps    1,140          -34.8 ps
+top, shift       SS     hold   +31.1 ps   -61.2 ps    531            -64.5 ps
+top, shift       FF     hold   +11.4 ps   -53.3 ps    1,142          -57.0 ps
+flat             SS     setup  +87.6 ps   -25.4 ps    39             -47.8 ps
+flat             SS     hold   +31.1 ps   -42.0 ps    288            -36.7 ps
+flat             FF     hold   +11.4 ps   -35.8 ps    1,068          -37.9 ps
+================ ====== ====== ========== =========== ============== ===========
+
+Hold paths that start at a register and miss under coupling: at the top 98 ends at FF (worst -11.7 ps) and none at
+SS, against 138 (-15.4 ps) and 2 on E10; flat 23 (-5.1 ps) and none, against 37 (-8.7 ps) and 1. Every other hold
+miss starts at an input port: 1,042 of the 1,140 at FF, led by ``dec_payload``, ``dec_src_index``, ``rt_*_old_tag``
+and ``wk_*``, and in shift mode ``rst_n`` into the reset synchronizer (-53.3 ps, removal). The top's repair buffers fell
+to 9,992 (scan links 1,241, hold at the ports 2,161, hold on spine register pairs 504; ``make pnr-buffer-classes``).
+Hold at SS under coupling lost 12.7 ps against E10 on the input ports' paths: the flow's last hold repair on the
+routes was undone by the tool this time, since it cost setup (a round that the tool weighs and takes back), so the
+ports' paths kept less padding. Setup under coupling gained 17.2 ps at the top and 22.4 ps flat. E13's settings are
+the main line from commit 640d71c on.
+
+E14, top: E13 with hold repaired on the routes under coupling, input ports left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. On E13 the register-to-register hold misses under coupling are few (98 ends at FF); the input ports' hold
+misses hang on the budgets' reference register like their setup (see below), so padding them costs their setup, as
+E9 showed. Fix tried: the top's coupled hold stage (``COUPLED_HOLD_MARGIN=5``) with the inputs of the core clock's
+budgets left unpadded (``COUPLED_HOLD_SKIP_FROM``: ``dec_*``, ``dsp_credit``, ``wk_*``, ``rt_*``, ``fl_*``,
+``scan_in*``). The stage found 5,455 ends below its margin (-77.2 ps at worst) in its own session and added 4,439
+delay cells (scan links 1,354, spine register pairs 2,439), many more than the check finds failing; the two sessions
+differ in ways not run down in this stop. Under the check the top's hold at FF came to -36.0 ps (E13 -40.2), at SS
+-49.6 ps, setup -39.7 ps, flat -25.8 ps setup and -33.1 and -42.5 ps hold, for 14,431 repair buffers. The stage stays
+off at the top.
+
 What limits the port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -352,7 +420,10 @@ that has 470 ps after its 610 ps budget. That path also carries three hold delay
 after a late reference clock. The port paths thus pay the clock's share twice, through the reference at both ends of
 the window. Closing them needs either the budgets counted from a reference that coupling does not move, which is the
 sign-off's convention and not the project's to change, or the port registers placed and clocked next to the
-reference; neither was tried in this stop.
+reference; neither was tried in this stop. On run E13 the reference is ``u_int_free_list.g_bank[5].g_row[3].stored_tag[6]``,
+again behind a clock gate: for setup its clock comes at 351.0 ps under coupling and the capturing register of
+``wk_flags_tag[17]`` at 216.9 ps (134.1 ps), and for hold at 215.9 ps against 355.3 ps at the capturing register of
+``rt_dst_class[3]`` (139.4 ps), which sets the worst setup (-46.9 ps) and the worst hold at SS (-53.0 ps) of the top.
 
 Strength of the model
 ---------------------

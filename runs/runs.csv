@@ -92,3 +92,7 @@ xt_e10_checks,2026-12-21,8a49ca0,both,make checks,92.77,,11.39,,,,make checks on
 check_faults_8a49ca0,2026-12-21,8a49ca0,both,make check-faults,,,,,,,make check-faults on the baseline build: all 21 faults caught in 71 s (check-crosstalk-fault among them)
 ci_168f0d7,2026-12-21,168f0d7,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci exit 0 after 239 s
 tile_rebuild_49fdb7c,2026-12-21,49fdb7c,rename_tile,build,,,,,,,make pnr-tile-final THREADS=8 after the power recovery left: 6_final.def netlist and SPEF byte for byte those of run E10
+xt_e11_both,2026-12-21,142c3b6+,both,detailed route,-111.3,,-42.1,0,0,,scan chains reordered after the tree with leaves in their flops' mean-place order (first form of the script; both levels): links between leaves top 3777 to 1320 and tile 317 to 94 but top scan wiring 9.7 to 20.8 mm; tile plain setup +10.1 and coupled -111.3 on the readout path; top coupled setup -73.0 hold FF -35.0 SS -42.1; 9112 repair buffers
+xt_e12_both,2026-12-21,142c3b6+,both,detailed route,-94.0,,-46.0,0,0,,scan chains reordered by a 32-flop window with a 10 um leaf penalty (both levels): links between leaves top 1957 tile 144; top scan wiring 11.8 mm; tile plain setup -7.3 on the readout path (coupled -94.0); tile hold under coupling +0.0/+0.7; top coupled setup -65.9 hold FF -33.6 SS -46.0; 10135 repair buffers; the tile keeps its stitched chains
+xt_e13_top,2026-12-21,640d71c,rename,detailed route,-46.9,,-53.0,0,0,,the main line from 640d71c: scan chains reordered at the top only (make pnr-all THREADS=8; tile byte for byte E10): links between leaves 3905 to 2054; coupled setup top -46.9 flat -25.4; hold FF -40.2/-35.8 SS -53.0/-42.0 (shift top -53.3/-61.2); register-start hold misses top 98 at FF none at SS; 9992 repair buffers (scan links 1241); make check-scan passes (27 chains 14536 flops)
+xt_e14_top,2026-12-21,069b7ef+,rename,detailed route,-39.7,,-49.6,0,0,,E13 with the top's coupled hold stage at 5 ps and the core clock's input ports left unpadded (COUPLED_HOLD_SKIP_FROM): 4439 delay cells; coupled hold FF -36.0 SS -49.6 setup -39.7; 14431 repair buffers; left off
