@@ -386,7 +386,7 @@ Release 1.5: crosstalk closure
 
 The release 1.5 section of the plan (crosstalk closure of both levels, on the 1.4 function) was reviewed from the
 requirements and the plan, and raised rows X1 to X7. Each row's test or run is below; the figures come from the
-run record runs/crosstalk.rst, which names each run. Release 1.5 is not made yet: the rows give what was run on the way.
+run record runs/crosstalk.rst, which names each run, and from the release 1.5 build (``make signoff`` of commit 640d71c on a fresh clone, equal to run E13).
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +406,12 @@ run record runs/crosstalk.rst, which names each run. Release 1.5 is not made yet
      - serious
      - A model that slows every net alike cannot show a hold path that coupling speeds up; a path reported at 0 ps or above can fail at any frequency.
      - For hold the data and launching clock sped up and the capturing clock slowed, for setup the reverse; the check prints what it applied to each side; where the tool cannot, hold comes from two timings.
-     - ``make check-crosstalk``: the tool's model moves the data's late edges later and early edges sooner but leaves propagated clocks unchanged (first run of the check), so the check reads the clock nets' couplings twice, late at twice their value and early not at all. On the baseline the worst register path of each check shows every side in its direction (tile setup: launching clock +23.1 ps, data +330.9 ps, capturing clock -28.1 ps; tile hold: -29.5, -8.6 and +34.5 ps; top setup +51.3, +243.6, -30.0 ps; top hold -52.6, -12.0, +45.4 ps), and the check fails where a side moves against its direction. Fitted on the tile, the model acts on data as couplings counted 2.6 to 2.9 times late and 0.15 to 0.2 times early.
+     - ``make check-crosstalk``: the tool's model moves the data's late edges later and early edges sooner but leaves propagated clocks unchanged (first run of the check), so the check reads the clock nets' couplings twice, late at twice their value and early not at all. On the baseline the worst register path of each check shows every side in its direction (tile setup: launching clock +23.1 ps, data +330.9 ps, capturing clock -28.1 ps; tile hold: -29.5, -8.6 and +34.5 ps; top setup +51.3, +243.6, -30.0 ps; top hold -52.6, -12.0, +45.4 ps), and the check fails where a side moves against its direction. Fitted on the tile, the model acts on data as couplings counted 2.6 to 2.9 times late and 0.15 to 0.2 times early. On the release 1.5 build the hold misses under coupling that start at a register are 98 at FF (worst -11.7 ps) and none at SS at the top, after the scan chains were put in the order of the clock tree's leaves (runs E11 to E13); the rest start at input ports, whose budgets' reference register the clock's coupling moves (listed open in ``signoff/pending``).
    * - X3
      - serious
      - The top timed with grounded tile views and the tile against fixed budgets can each pass while the loop fails across the boundary.
      - Flat setup and hold under coupling are targets of their own.
-     - ``make check-crosstalk`` times both levels flat in both modes: the tool applies its model to the hierarchy (each tile instance takes the tile's parasitics by its path; the check fails unless the flat session holds the top's and eight tiles' capacitance). Baseline flat: setup -328.7 ps at SS (the restore and map-write loop through both levels), hold -111.4 ps at SS and -76.4 ps at FF; run E4: -66.8, -49.5 and -48.2 ps.
+     - ``make check-crosstalk`` times both levels flat in both modes: the tool applies its model to the hierarchy (each tile instance takes the tile's parasitics by its path; the check fails unless the flat session holds the top's and eight tiles' capacitance). Baseline flat: setup -328.7 ps at SS (the restore and map-write loop through both levels), hold -111.4 ps at SS and -76.4 ps at FF; run E4: -66.8, -49.5 and -48.2 ps. Release 1.5 build: -25.4, -42.0 and -35.8 ps (listed open).
    * - X4
      - serious
      - A check that fails only below target passes when the extraction drops coupling or the timer reads it as ground; a bad input that removes a bit's repeaters also changes grounded delay.
@@ -426,7 +426,7 @@ run record runs/crosstalk.rst, which names each run. Release 1.5 is not made yet
      - minor
      - The top's M4 and M6 tracks beside each tile's spine edge run beside the tile's edge wires; neither extraction sees that coupling, nor the top's M7 over the tiles.
      - Both are recorded as unchecked with their lengths, unless the first tracks beside each tile edge are kept free of top signals.
-     - ``make level-coupling`` (``flow/level_coupling.py``) on the baseline: 79,630 um of the top's M7 over the eight tiles, with 278,351 crossings of the tiles' M6 signal wires, and 370 um of the top's M4 and M6 within 0.2 um of the 252 tile wires along the spine edges. Recorded as unchecked in the run record; the tracks beside the edges are not kept free.
+     - ``make level-coupling`` (``flow/level_coupling.py``) on the baseline: 79,630 um of the top's M7 over the eight tiles, with 278,351 crossings of the tiles' M6 signal wires, and 370 um of the top's M4 and M6 within 0.2 um of the 252 tile wires along the spine edges. On the release 1.5 build: 79,630 um, 330,084 crossings, 291.5 um beside 341 edge wires. Recorded as unchecked in the run record; the tracks beside the edges are not kept free.
    * - X7
      - not a fault
      - The review read the 1.4 section's "Release 1.3" column (flat +28.7 ps) as the 1.4 figure.

@@ -79,7 +79,7 @@ static drop inside a tile, worst column     0.312% (2.18 mV)   0.264% (1.85 mV)
 both levels at 1.25 times workload power    1.793%             1.531%
 =========================================== ================== ==================
 
-The limit is 3% per rail at 1.25 times the peak-workload power, shared as 0.6% inside a tile and 1.8% in the top. The workload's power is 55.3 mW for the block, of which 34.5 mW are the eight tiles (4.32 mW each).
+The limit is 3% per rail at 1.25 times the peak-workload power, shared as 0.6% inside a tile and 1.8% in the top. The workload's power is 55.3 mW for the block, of which 34.5 mW are the eight tiles (4.32 mW each). The table and these figures are those of release 1.0. On the release 1.5 build the workload's power is 57.58 mW, of which 38.94 mW are the eight tiles (4.87 mW each); the sign-off's static drop on the worst rail is 1.011% at the top and 0.278% in the tile, and both levels summed at 1.25 times that power give 1.611% (``make check-ir``).
 
 Test
 ----
@@ -134,26 +134,32 @@ The change is a metal-only ECO of the routed 1.3 top (implementation plan, secti
 
 Timing, power and drop are those of release 1.3 within the figures' last digit: setup +33.6 ps at SS, hold +8.3 ps at FF, the top's own power 17.15 mW at the peak workload (runs/final_reports.rst, section Release 1.4: the ECO top). Crosstalk stays open as for 1.2.
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5
+-----------
 
 Release 1.5 builds both levels again from sources with the function of release 1.4 and times them under the layout
-tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It is not released yet;
-what the main line holds now, for the chip:
+tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). Its figures are those of
+the 1.5 build, ``make signoff`` of commit 640d71c on a fresh clone (runs/release.rst, section Release 1.5). For the chip:
 
 - Function: that of release 1.4, now from ``rtl/`` itself; the top's and the tile's ports, their order, layers and
-  places and both outlines are those of release 1.3 (``make compare-pins`` of runs E6, E8 and E10 against a release 1.3 build:
-  516 tile pins and 1,879 top pins, outlines equal). Both levels are placed and routed again, so every mask changes and
-  the views of releases 1.3 and 1.4 do not apply to a 1.5 build.
-- Spares: 264 in the tile and 528 in the top, in 12 and 24 clusters, worst reach 17.63 and 23.84 um (run E10), all
-  unused; the 1.4 ECO's three used spares are ordinary logic again in a 1.5 build.
-- Crosstalk: the repairs of both levels aim at the layout tool's coupling model, which moves the data's edges, and
-  the tile repairs hold on its routes under coupling. Neither level meets setup under that model yet, nor the top
-  hold (runs/crosstalk.rst, run E10), so a chip-level signal-integrity analysis should take the block's figures as
-  open; the top's input ports are the worst class, through the clock's spread between their budgets' reference
-  register and the capturing registers. Coupling between the top's wires and the tiles (the top's M7 over the tiles,
-  the top's M4 and M6 beside the tiles' spine edges) is extracted by neither level and is unchecked.
-- Power at the peak workload rises with the repairs under the model (run E10: tile 4.87 mW against 4.351, the top's
-  own 18.59 mW against 17.38 on the baseline, the block 57.53 mW against 51.96 in 1.4); the envelope in section
-  Power is that of release 1.4 until 1.5 is released. Timing without coupling has more room than in 1.4 (setup
-  +91.5 ps at the top, hold +11.4 ps at FF) and the top's worst clock slew at TT is 26.2 ps.
+  places and both outlines are those of release 1.3 (``make compare-pins`` of the 1.5 build against the release 1.3
+  build: 516 tile pins and 1,879 top pins, outlines equal). Both levels are placed and routed again, so every mask
+  changes and the views of releases 1.3 and 1.4 do not apply to a 1.5 build; ``make views`` writes the 1.5 set.
+- Scan: 27 chains with the ports, lengths (61 to 628 flops, 14,536 in all) and last flops of release 1.3, but the
+  order of the flops inside the top's twelve own chains now follows the clock tree's leaves (``SCAN_LEAF_ORDER``), so
+  test patterns must be generated from the 1.5 netlist; the tiles' chains are as stitched.
+- Spares: 264 in the tile and 528 in the top, in 12 and 24 clusters, worst reach 17.63 and 23.95 um, all unused;
+  the 1.4 ECO's three used spares are ordinary logic again in a 1.5 build.
+- Timing without coupling: setup +77.9 ps in the tile, +92.6 ps at the top and +91.5 ps flat at SS, hold +14.1,
+  +10.4 and +10.4 ps at FF in both modes; the top's worst clock slew at TT is 26.7 ps, insertion 330.1 ps and skew
+  29.2 ps.
+- Crosstalk: the repairs of both levels aim at the layout tool's coupling model, and the tile repairs hold on its
+  routes under coupling. Neither level meets setup under that model, nor the top hold (setup tile -77.4, top -46.9,
+  flat -25.4 ps; hold at FF +0.0, -40.2 and -35.8 ps), so a chip-level signal-integrity analysis should take the
+  block's figures as open; the top's input ports are the worst class, through the clock's spread between their
+  budgets' reference register and the capturing registers. Coupling between the top's wires
+  and the tiles (the top's M7 over the tiles, the top's M4 and M6 beside the tiles' spine edges) is extracted by
+  neither level and is unchecked.
+- Power at the peak workload rises with the repairs under the model: tile 4.87 mW against 4.351 in 1.4, the top's
+  own 18.64 mW against 17.15, the block 57.58 mW against 51.96. Static drop 1.611% on the worst rail with tile and
+  top summed at 1.25 times that power (limit 3%).

@@ -99,3 +99,10 @@ For release 1.4 the spare report counts a spare as used once an input is off its
 Release 1.5 folds the release 1.4 patches into ``rtl/``, ``model/`` and ``tb/``. ``test=error_stop`` runs with the top's ten other runs in its design file, and the top's coverage and mutants ran again on the folded sources (``make function-rename``, commit baa6a4c): lines 99.3%, branches 95.8%, 28 of 30 mutants caught and 19 of 20 in control logic, the same three survivors as in releases 1.3 and 1.4 (section Mutants). No better test was written for them: each is invisible at the ports under legal traffic, for the reasons given there. The mask comparison and the region DRC left the main line with the ECO, and the spare report has no list of used spares, since no spare is used. ``make eqcheck-rename`` is to prove the top's synthesis netlist against its RTL, the tile a black box in both; it ended without an answer in each of its jobs (tools/README.rst, section Equivalence of the top), so it stands open. The sign-off's proofs stand in for it on the tops of runs E8 and E10 (runs/crosstalk.rst): ``equiv`` proved the final netlist's 828 outputs, 6,340 registers (next states, clocks, edges, resets) and 3,672 tile inputs equal to the synthesis netlist, and ``rtl`` proved the same 828, 6,340 and 3,672 equal to the folded RTL, both with ``scan_en`` at 0 and the scan outputs left out, so the synthesis netlist equals the RTL on those points.
 
 ``make check-crosstalk`` times both routed levels and the flat block under the layout tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It fails below its targets, on a level whose coupled capacitance reads zero, where no slack moves between the timing without and with coupling, where a side of the worst register path moves against the direction that the analysis asks, and where the flat session lacks any level's capacitance. ``make check-crosstalk-fault`` times the tile on a copy of its extraction whose couplings are all written as ground (``tests/cases/spef_grounded.py``), and the check fails on the tile's zero coupled capacitance. ``make level-coupling`` measures the coupling between the levels that neither extraction sees; it is a report, not a check.
+
+From commit 640d71c the top's scan chains are reordered once the clock tree is built (``SCAN_LEAF_ORDER``,
+``flow/scan_leaf_order.tcl``): each chain keeps its flops, ports, length and last flop, and only the order inside
+changes. ``make check-scan`` traces the chains from the routed netlist and shifts them in simulation, so it judges
+the new order without being told it: on run E13 it traced 27 chains of 61 to 628 flops, 14,536 in all, and each
+shifted as traced. The sign-off's ``equiv`` and ``rtl`` proofs hold ``scan_en`` at 0, so they see no scan link.
+``make check-faults`` on run E13 with commit 10b458f caught all 21 faults in 88 seconds.

@@ -455,7 +455,7 @@ Unchecked
 - Coupling between the levels. Each level is extracted alone. On the baseline (``make level-coupling``,
   ``flow/level_coupling.py``): the top's M7 runs 79,630 um over the eight tiles (7,262 um over each north tile and
   12,614 to 12,741 um over each south tile) and crosses the tiles' M6 signal wires 278,351 times; the top's M4 and
-  M6 run 370 um within 0.2 um of the 252 tile wires that lie along the tiles' spine edges (9 to 82 um a tile). On run E8, the main line's settings: 79,630 um of M7 over the tiles, 327,571 crossings, 314.8 um beside 336 edge wires. The
+  M6 run 370 um within 0.2 um of the 252 tile wires that lie along the tiles' spine edges (9 to 82 um a tile). On run E8, the main line's settings: 79,630 um of M7 over the tiles, 327,571 crossings, 314.8 um beside 336 edge wires. On the release 1.5 build (commit 640d71c): 79,630 um, 330,084 crossings, 291.5 um beside 341 edge wires. The
   tracks beside the tile edges are not kept free of top signals, so both stay unchecked.
 - Noise and glitches. The layout tool reports no noise on a quiet net and no glitch; neither was analysed.
 - The planned fault case of review row X4 (one loop bit's spacing rule taken off, its repeaters kept) is not built,
@@ -470,11 +470,18 @@ Where it stands
 ---------------
 
 No run meets the targets of release 1.5 under coupling. The repairs under the model took the spine buses from
--211.4 ps to within 8.3 ps of closing, the flat block's setup from -328.7 to -47.8 ps, and, with a hold repair of its
-own on the routes, the tile's hold at FF to +0.0 ps; but setup misses at every level and hold at the top and flat,
-the tile's power is 12% above the baseline's against a 5% target, and the top's repair buffers are 12,093 against
-8,650. Three kinds of attempt stand for each miss: the repairs under the model (E1, E2, E4, E6), rules and tree shapes
-for the clock and the loop bits (E1 to E4, E6), and margins or stages for the clock's share (E5 and E9 for hold, E8
-for setup). What is left is the clock's spread on paths between a port's reference register and the register that
-captures, which the budgets of the ports and of the tile's inputs do not leave room for under this model. The misses
-are listed in ``signoff/pending`` with their best figures and what limits each.
+-211.4 ps to within a few ps of closing, the flat block's setup from -328.7 to -25.4 ps, and, with a hold repair of
+its own on the routes, the tile's hold at FF to +0.0 ps; the scan chains in the order of the clock tree's leaves
+(E13) left no hold path from a register missing under coupling at SS and 98 at FF, and took the top's repair buffers
+from 12,093 to 9,992. Setup still misses at every level and hold at the top and flat, the tile's power is 12% above
+the baseline's against a 5% target, and the top's repair buffers are 9,992 against 8,650. Three kinds of attempt
+stand for each miss: the repairs under the model (E1, E2, E4, E6), rules and tree shapes for the clock and the loop
+bits (E1 to E4, E6), and margins, stages and orders for the clock's share (E5, E9 and E14 for hold, E8 for setup,
+E11 to E13 for the scan links). What is left is the clock's spread on paths between a port's reference register and
+the register that captures, which the budgets of the ports and of the tile's inputs do not leave room for under this
+model, and the removal check of ``rst_n`` in shift mode. The misses are listed in ``signoff/pending`` with their best
+figures and what limits each.
+
+The release build of commit 640d71c (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone; runs/release.rst,
+section Release 1.5) equals run E13 file for file (final DEF, netlist and parasitics of both levels compared with
+``cmp``), and its ``make check-crosstalk`` gave E13's table to the tenth of a ps.

@@ -146,3 +146,121 @@ The worst setup path in shift mode at SS is new: the ``err_retire`` net now also
    PASS IR drop: 1.525% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
 
 The worst flat setup path is that of 1.3, from ``dec_valid`` to the ingress credit error flag, and its gates' delays are those of 1.3 within 0.1 ps. Its slack is 0.6 ps above 1.3's (28.68 ps) because the port budget of ``dec_valid`` refers to the latest clock arrival at a register, which is a tile's map flop at 324.65 ps in the ECO's session and a vector free-list flop at 325.27 ps in 1.3's. The drop is that of 1.3; the three used spares were already drawn at their leakage.
+
+Release 1.5
+-----------
+
+These lines come from the reports of ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit 640d71c on a fresh
+clone with an empty build folder, the release 1.5 build (runs/release.rst, section Release 1.5): the sign-off runs of
+``rename_tile`` and ``rename`` (each SIGNOFF PASS), the project's flat timing, clock tree and drop checks, and
+``make check-crosstalk``. Slacks of the sign-off are in ns, those of the project's checks in ps; corners and
+uncertainties as above.
+
+Worst paths, tile
+~~~~~~~~~~~~~~~~~
+
+::
+
+   output_setup/func/SS   0.077859  ro_index[5] to ro_data[1]
+   setup/func/SS          0.10679   scan_in[0] to u_map.g_entry[2].stored_tag[3]$_SDFF_PP0_/SI
+   hold/func/SS           0.047083  u_map.g_entry[3].stored_tag[1]$_SDFF_PP1_/QN to u_map.g_entry[6].stored_tag[5]$_SDFF_PP0_/SI
+   output_hold/func/SS    0.093749  ro_index[6] to ro_data[3]
+   output_setup/func/FF   0.16516   u_ready.ready_flags[44]$_SDFF_PP1_/QN to scan_out[1]
+   setup/func/FF          0.22558   scan_in[0] to u_map.g_entry[2].stored_tag[3]$_SDFF_PP0_/SI
+   hold/func/FF           0.014116  u_map.g_entry[3].stored_tag[1]$_SDFF_PP1_/QN to u_map.g_entry[6].stored_tag[5]$_SDFF_PP0_/SI
+   output_hold/func/FF    0.047829  u_lane.rn_flags_tag[3]$_DFF_P_/QN to scan_out[0]
+   setup/shift/SS         5.4458    scan_in[0] to u_map.g_entry[2].stored_tag[3]$_SDFF_PP0_/SI
+   output_setup/shift/SS  5.536     u_lane.rn_flags_tag[3]$_DFF_P_/QN to scan_out[0]
+   hold/shift/SS          0.047083  u_map.g_entry[3].stored_tag[1]$_SDFF_PP1_/QN to u_map.g_entry[6].stored_tag[5]$_SDFF_PP0_/SI
+   output_hold/shift/SS   0.093749  ro_index[6] to ro_data[3]
+   setup/shift/FF         5.5646    scan_in[0] to u_map.g_entry[2].stored_tag[3]$_SDFF_PP0_/SI
+   output_setup/shift/FF  5.6042    u_ready.ready_flags[44]$_SDFF_PP1_/QN to scan_out[1]
+   hold/shift/FF          0.014116  u_map.g_entry[3].stored_tag[1]$_SDFF_PP1_/QN to u_map.g_entry[6].stored_tag[5]$_SDFF_PP0_/SI
+   output_hold/shift/FF   0.047829  u_lane.rn_flags_tag[3]$_DFF_P_/QN to scan_out[0]
+
+Worst paths, top
+~~~~~~~~~~~~~~~~
+
+The top is timed with the tiles' Liberty views.
+
+::
+
+   recovery/func/SS       0.78709   rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/func/SS          0.092622  dec_valid to u_ingress.credits[0]$_SDFF_PP0_/D
+   output_setup/func/SS   0.17697   u_reset.u_reset_sync.stages[1]$_DFF_PN1_/QN to dsp_src_tag[47]
+   removal/func/SS        0.056733  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/func/SS           0.030893  u_events.int_retire_count[3]$_SDFF_PP0_/QN to u_int_free_list.g_bank[2].g_row[0].stored_tag[5]$_SDFF_PP1_/SI
+   output_hold/func/SS    0.11821   u_ingress.g_lane[0].u_lane_register.q[28]$_DFF_P_/QN to scan_out[25]
+   recovery/func/FF       0.95655   rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/func/FF          0.31281   wk_tag[56] to u_events.wk_tag_q[56]$_DFF_P_/D
+   output_setup/func/FF   0.31165   u_events.flush_q$_SDFF_PP0_/QN to dsp_dst_old_tag[5]
+   removal/func/FF        0.022393  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/func/FF           0.010435  u_int_free_list.g_bank[3].g_row[1].stored_tag[2]$_SDFF_PP0_/QN to u_int_free_list.g_bank[3].g_row[15].stored_tag[1]$_SDFF_PP1_/SI
+   output_hold/func/FF    0.052811  u_apb.prdata_q[13]$_DFF_P_/QN to apb_prdata[13]
+   recovery/shift/SS      5.6082    rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/shift/SS         0.73041   u_events.err_retire$_SDFF_PP0_/QN to u_apb.u_err_retire_sync.stages[0]$_DFF_P_/D
+   output_setup/shift/SS  5.5633    u_apb.u_reset_sync.stages[1]$_DFF_PN1_/QN to apb_prdata[7]
+   removal/shift/SS       0.056733  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/shift/SS          0.030893  u_events.int_retire_count[3]$_SDFF_PP0_/QN to u_int_free_list.g_bank[2].g_row[0].stored_tag[5]$_SDFF_PP1_/SI
+   output_hold/shift/SS   0.11821   u_ingress.g_lane[0].u_lane_register.q[28]$_DFF_P_/QN to scan_out[25]
+   recovery/shift/FF      5.7978    rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/shift/FF         0.91768   u_events.err_retire$_SDFF_PP0_/QN to u_apb.u_err_retire_sync.stages[0]$_DFF_P_/D
+   output_setup/shift/FF  5.7556    u_events.flush_q$_SDFF_PP0_/QN to dsp_dst_old_tag[5]
+   removal/shift/FF       0.022393  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/shift/FF          0.010435  u_int_free_list.g_bank[3].g_row[1].stored_tag[2]$_SDFF_PP0_/QN to u_int_free_list.g_bank[3].g_row[15].stored_tag[1]$_SDFF_PP1_/SI
+   output_hold/shift/FF   0.052811  u_apb.prdata_q[13]$_DFF_P_/QN to apb_prdata[13]
+
+Flat timing, clock tree and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing``, ``make check-clock-tree`` and ``make check-ir``, in ps and % of VDD:
+
+::
+
+   session      setup WNS  setup TNS  hold WNS  hold TNS  insertion   skew  (ps)
+   func_slow        91.54       0.00     30.88      0.00      330.1   29.2
+   shift_slow      730.19       0.00     30.88      0.00      330.1   29.2
+   func_fast       288.78       0.00     10.41      0.00      215.6   29.1
+   shift_fast      917.70       0.00     10.41      0.00      215.6   29.1
+   rename_tile: VDD 0.278%, VSS 0.252% at the workload's 4.87 mW
+   rename: VDD 1.011%, VSS 0.878% at the workload's 57.6 mW
+   VDD: 0.278 + 1.011 = 1.289% at the workload, 1.611% at 1.25 times its power
+   VSS: 0.252 + 0.878 = 1.130% at the workload, 1.412% at 1.25 times its power
+
+Clock and electrical figures of the sign-off: worst clock slew at TT 48.467 ps in the tile and 26.731 ps at the top
+(at most 60; the target of release 1.5 is 57), clock port skew at SS 8.0 ps in the tile and 12.5 ps at the top (at most
+55.6), no pin over its slew (worst 0.2449 ns in the tile and 0.2392 ns at the top, at most 0.32 ns) or capacitance
+limit (worst 10.67 and 10.33 fF, at most 23.04 fF), and no port meets logic without a buffer.
+
+Timing under coupling
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-crosstalk`` (review row X2; the data under the layout tool's coupling model, the clock nets' couplings
+read late twice and early not at all). It fails, as listed in ``signoff/pending``:
+
+::
+
+   scope  mode   corner check    plain ps  coupled ps          failing
+   flat   func   fast   hold        +11.4       -35.8       0 ->   1068 FAIL
+   flat   func   slow   setup       +87.6       -25.4       0 ->     39 FAIL
+   flat   func   slow   hold        +31.1       -42.0       0 ->    288 FAIL
+   flat   shift  fast   hold        +11.4       -48.7       0 ->   1070 FAIL
+   flat   shift  slow   setup      +730.9      +561.0       0 ->      0 pass
+   flat   shift  slow   hold        +31.1       -49.8       0 ->    290 FAIL
+   tile   func   fast   hold        +14.9        +0.0       0 ->      0 pass
+   tile   func   slow   setup       +55.1       -77.4       0 ->    241 FAIL
+   tile   func   slow   hold        +48.9       -13.9       0 ->     13 FAIL
+   tile   shift  fast   hold        +14.9        +0.0       0 ->      0 pass
+   tile   shift  slow   setup     +5447.7     +5339.3       0 ->      0 pass
+   tile   shift  slow   hold        +48.9       -13.9       0 ->     13 FAIL
+   top    func   fast   hold        +11.4       -40.2       0 ->   1140 FAIL
+   top    func   slow   setup       +87.5       -46.9       0 ->    113 FAIL
+   top    func   slow   hold        +31.1       -53.0       0 ->    529 FAIL
+   top    shift  fast   hold        +11.4       -53.3       0 ->   1142 FAIL
+   top    shift  slow   setup      +730.9      +548.6       0 ->      0 pass
+   top    shift  slow   hold        +31.1       -61.2       0 ->    531 FAIL
+
+The worst setup path at the top under coupling runs from the input port ``wk_flags_tag[17]`` to
+``u_events.wk_flags_tag_q[17]``; its budget counts from ``u_int_free_list.g_bank[5].g_row[3].stored_tag[6]``, whose
+clock comes at 351.0 ps under coupling against 216.9 ps at the capturing register (runs/crosstalk.rst, section What
+limits the port paths).

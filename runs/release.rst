@@ -420,11 +420,61 @@ The routed tile, the 1.3 top and the ECO top of this run equal those of the cand
 
 The commits after 9585ee3 change documents and records, except 37f46c2, which moves the file reading of ``make compare-masks`` and ``make drc-eco-region`` into one module; on the development build both gave the results above again, and both faults were caught.
 
-Release 1.5 (not made)
-----------------------
+Release 1.5
+-----------
 
-Release 1.5 is not released. Its first commit (baa6a4c) folds the release 1.4 patches into the sources and takes the
-1.4 ECO off the main line, so ``make signoff`` at a later commit builds the 1.5 function from sources and no longer
-makes or judges ``rename_error_stop``. Release 1.4 is rebuilt from a clone at 9585ee3, as above. The work toward 1.5,
-its runs and what limits each target are in runs/crosstalk.rst; the targets that stay missed are in
-``signoff/pending``.
+Release 1.5 builds the function of release 1.4 from its sources, with both levels laid out again and timed under the
+layout tool's coupling model (run record runs/crosstalk.rst). Its first commit (baa6a4c) folds the release 1.4 patches
+into the sources and takes the 1.4 ECO off the main line, so ``make signoff`` builds the 1.5 function from sources and
+no longer makes or judges ``rename_error_stop``; release 1.4 is rebuilt from a clone at 9585ee3, as above. The targets
+of release 1.5 under coupling, the tile's power and the top's repair buffers are missed and stay in
+``signoff/pending``, each with its best figure and what limits it; the release goes on with them, as the release's
+issue allows after three kinds of attempt.
+
+The release candidate, commit 640d71c, had a full run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh
+clone with an empty build folder under /var/cache, with the lock beside the clone and an empty HOME. It took 36
+minutes, and wrote the record rows now in ``runs/signoff.csv`` (the tile's unchanged, the top's new):
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 2
+   SIGNOFF PASS rename_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rename: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS scan shift: 27 chains of rename shift as traced (61 to 628 flops, 14536 flops)
+   PASS flat timing: worst setup slack 91.54 ps and hold slack 10.41 ps in 4 sessions
+   PASS SLVT share: at most 18.8% of cells (limit 25%)
+   PASS clock tree: insertion 330.1 ps (limit 600), skew 29.2 ps (limit 100)
+   PASS IR drop: 1.611% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
+   PASS spare report: rename_tile, 264 spares in 12 clusters, share 1.33%, worst reach 17.63 um
+   PASS spare report: rename, 528 spares in 24 clusters, share 1.47%, worst reach 23.95 um
+   FAIL crosstalk: top_func_slow: setup slack under coupling -46.9 ps, below +0.0 ps    (and 12 more sessions)
+   failed: check-crosstalk
+
+``make checks`` failed on ``check-crosstalk`` alone; every other own check passed. The final DEF, netlist and
+parasitics of both levels equal those of run E13 byte for byte (``cmp``), and the check's table equals E13's. ``make
+compare-pins PINS_REFERENCE=`` the release 1.3 build (a clone of 644c392) passed on the same build: 516 tile pins and
+1,879 top pins and both outlines as in 1.3. ``make level-coupling`` on it: 79,630 um of the top's M7 over the tiles,
+330,084 crossings with tile M6 signal wires, 291.5 um of the top's M4 and M6 beside 341 tile edge wires.
+
+================================================ ======================== ========================
+Figure                                           Release 1.5 build        Release 1.4
+================================================ ======================== ========================
+setup at SS: tile, top sign-off; flat            +77.9, +92.6; +91.5 ps   +42.2, +33.6; +29.3 ps
+hold at FF: tile, top sign-off; flat             +14.1, +10.4; +10.4 ps   +11.0, +8.3; +8.3 ps
+setup at SS under coupling: tile, top; flat      -77.4, -46.9; -25.4 ps   not run
+hold at FF under coupling: tile, top; flat       +0.0, -40.2; -35.8 ps    not run
+hold at SS under coupling: tile, top; flat       -13.9, -53.0; -42.0 ps   not run
+hold under coupling, shift mode, top: FF, SS     -53.3, -61.2 ps          not run
+worst clock slew at TT: tile, top                48.5, 26.7 ps            59.3 ps (top)
+insertion, skew (flat, SS)                       330.1, 29.2 ps           348.8, 38.8 ps
+IR drop, both levels at 1.25 x peak              1.611%                   1.525%
+power at the peak workload: block, tile, top's   57.58, 4.87, 18.64 mW    51.96, 4.351, 17.15 mW
+own
+repair buffers in the top                        9,992                    7,311
+spares, reach                                    264, 528; 17.63, 23.95   264, 528; 17.8, 24.1 um
+                                                 um
+scan chains                                      27, 14,536 flops         27, 14,536 flops
+================================================ ======================== ========================

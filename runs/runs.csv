@@ -96,3 +96,6 @@ xt_e11_both,2026-12-21,142c3b6+,both,detailed route,-111.3,,-42.1,0,0,,scan chai
 xt_e12_both,2026-12-21,142c3b6+,both,detailed route,-94.0,,-46.0,0,0,,scan chains reordered by a 32-flop window with a 10 um leaf penalty (both levels): links between leaves top 1957 tile 144; top scan wiring 11.8 mm; tile plain setup -7.3 on the readout path (coupled -94.0); tile hold under coupling +0.0/+0.7; top coupled setup -65.9 hold FF -33.6 SS -46.0; 10135 repair buffers; the tile keeps its stitched chains
 xt_e13_top,2026-12-21,640d71c,rename,detailed route,-46.9,,-53.0,0,0,,the main line from 640d71c: scan chains reordered at the top only (make pnr-all THREADS=8; tile byte for byte E10): links between leaves 3905 to 2054; coupled setup top -46.9 flat -25.4; hold FF -40.2/-35.8 SS -53.0/-42.0 (shift top -53.3/-61.2); register-start hold misses top 98 at FF none at SS; 9992 repair buffers (scan links 1241); make check-scan passes (27 chains 14536 flops)
 xt_e14_top,2026-12-21,069b7ef+,rename,detailed route,-39.7,,-49.6,0,0,,E13 with the top's coupled hold stage at 5 ps and the core clock's input ports left unpadded (COUPLED_HOLD_SKIP_FROM): 4439 delay cells; coupled hold FF -36.0 SS -49.6 setup -39.7; 14431 repair buffers; left off
+check_faults_10b458f,2026-12-21,10b458f,both,make check-faults,,,,,,,make check-faults on run E13 (the main line): all 21 faults caught in 88 s
+check_scan_e13,2026-12-21,640d71c,both,make check-scan,,,,,,,make check-scan on run E13 after the top's chains were reordered by leaf: 27 chains of 61 to 628 flops (14536) shift as traced
+release15_candidate_640d71c,2026-12-21,640d71c,both,make signoff (--record),92.6,0,10.4,,0,5198.9,make signoff THREADS=8 SIGNOFF_ARGS=--record on a fresh clone with an empty HOME in 36 min: SIGNOFF PASS rename_tile (27) and rename (29); floorplan passes; make checks fails on check-crosstalk alone; flat +91.54/+10.41 ps; insertion 330.1 skew 29.2 ps; IR 1.611%; top's own 18.64 mW; databases byte for byte run E13
