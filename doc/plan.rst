@@ -285,7 +285,7 @@ up                                share included (``COUPLED_HOLD_MARGIN=5``, ``t
                                   4,439 with the input ports left out for 4.2 ps of hold (run E14)
 setup paths                       every setup repair keeps 40 ps under the model for the clock's share, which the
                                   model leaves out (``SETUP_SLACK_MARGIN=40``, run E8)
-scan links at the top              chains reordered once the tree is built, so that a link joins flops of one leaf
+scan links at the top             chains reordered once the tree is built, so that a link joins flops of one leaf
                                   where it can (``SCAN_LEAF_ORDER=1``, ``flow/scan_leaf_order.tcl``): links between
                                   leaves 3,905 to 2,054, their hold buffers 2,054 to 654, repair buffers 12,093 to
                                   9,992 (run E13); the tile keeps its stitched chains (run E12)

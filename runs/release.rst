@@ -478,3 +478,37 @@ spares, reach                                    264, 528; 17.63, 23.95   264, 5
                                                  um
 scan chains                                      27, 14,536 flops         27, 14,536 flops
 ================================================ ======================== ========================
+
+The release commit's own run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is commit 27df9a6, which adds to the candidate the record rows and documents; the layout scripts, sources
+and constraints are those of 640d71c. ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` was run on a fresh clone of it
+with an empty build folder under /var/cache, with the lock beside the clone and an empty HOME. It took 38 minutes,
+partly beside a CI run and the views of the candidate's build:
+
+::
+
+   rename_tile 0
+   rename 0
+   floorplan 0
+   checks 2
+   SIGNOFF PASS rename_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rename: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat timing: worst setup slack 91.54 ps and hold slack 10.41 ps in 4 sessions
+   PASS clock tree: insertion 330.1 ps (limit 600), skew 29.2 ps (limit 100)
+   PASS IR drop: 1.611% on the worst rail, tile and top summed at 1.25 times the peak-workload power (limit 3%)
+   PASS scan shift: 27 chains of rename shift as traced (61 to 628 flops, 14536 flops)
+   failed: check-crosstalk
+
+Each sign-off report says ``"release": true``, and each ``record`` check held its figures to the committed rows (26 of
+26 items in the tile). The release bars raised nothing; the rows of ``signoff/pending`` have keys of the project's own
+and name no check of the sign-off. ``make checks`` failed on ``check-crosstalk`` alone, with the candidate's table to
+the tenth of a ps; its 13 failing sessions are the open targets of release 1.5. The final DEF, netlist and parasitics
+of both levels equal those of the candidate's run and of run E13 byte for byte (``cmp``).
+
+``make views THREADS=4`` on the candidate's build (equal to the release build, as above) wrote the 18 files of both
+levels in 9.5 minutes (LEF, slow and fast Liberty, netlist, parasitics, GDS, spare list and the standalone constraints
+of both modes for each level), and ``make check-views-sdc`` passed on the four standalone constraints, each with the
+same worst paths as the project's constraints. ``.ci/run`` on a fresh clone of 27df9a6 with an empty HOME passed in
+393 seconds, beside the release run. ``make check-faults`` on run E13 at commit 10b458f caught all 21 faults.

@@ -99,3 +99,6 @@ xt_e14_top,2026-12-21,069b7ef+,rename,detailed route,-39.7,,-49.6,0,0,,E13 with 
 check_faults_10b458f,2026-12-21,10b458f,both,make check-faults,,,,,,,make check-faults on run E13 (the main line): all 21 faults caught in 88 s
 check_scan_e13,2026-12-21,640d71c,both,make check-scan,,,,,,,make check-scan on run E13 after the top's chains were reordered by leaf: 27 chains of 61 to 628 flops (14536) shift as traced
 release15_candidate_640d71c,2026-12-21,640d71c,both,make signoff (--record),92.6,0,10.4,,0,5198.9,make signoff THREADS=8 SIGNOFF_ARGS=--record on a fresh clone with an empty HOME in 36 min: SIGNOFF PASS rename_tile (27) and rename (29); floorplan passes; make checks fails on check-crosstalk alone; flat +91.54/+10.41 ps; insertion 330.1 skew 29.2 ps; IR 1.611%; top's own 18.64 mW; databases byte for byte run E13
+release15_27df9a6,2026-12-21,27df9a6,both,make signoff (--release),92.6,0,10.4,,0,5198.9,release 1.5: make signoff THREADS=8 SIGNOFF_ARGS=--release on a fresh clone with an empty HOME in 38 min: SIGNOFF PASS rename_tile (28) and rename (30) with --release; floorplan passes; make checks fails on check-crosstalk alone; databases byte for byte those of the candidate and run E13
+views15_640d71c,2026-12-21,640d71c,both,make views,,,,,,,make views THREADS=4 on the candidate's build: 18 files of both levels in 9.5 min; make check-views-sdc passes on the four standalone constraints
+ci_27df9a6,2026-12-21,27df9a6,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci exit 0 after 393 s
