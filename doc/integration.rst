@@ -146,7 +146,7 @@ the 1.5 build, ``make signoff`` of commit 640d71c on a fresh clone (runs/release
   build: 516 tile pins and 1,879 top pins, outlines equal). Both levels are placed and routed again, so every mask
   changes and the views of releases 1.3 and 1.4 do not apply to a 1.5 build; ``make views`` writes the 1.5 set.
 - Scan: 27 chains with the ports, lengths (61 to 628 flops, 14,536 in all) and last flops of release 1.3, but the
-  order of the flops inside the top's twelve own chains now follows the clock tree's leaves (``SCAN_LEAF_ORDER``), so
+  order of the flops inside the top's eleven own chains now follows the clock tree's leaves (``SCAN_LEAF_ORDER``), so
   test patterns must be generated from the 1.5 netlist; the tiles' chains are as stitched.
 - Spares: 264 in the tile and 528 in the top, in 12 and 24 clusters, worst reach 17.63 and 23.95 um, all unused;
   the 1.4 ECO's three used spares are ordinary logic again in a 1.5 build.

@@ -407,6 +407,20 @@ differ in ways not run down in this stop. Under the check the top's hold at FF c
 -49.6 ps, setup -39.7 ps, flat -25.8 ps setup and -33.1 and -42.5 ps hold, for 14,431 repair buffers. The stage stays
 off at the top.
 
+E15, tile: the main line without the setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause looked for. The tile's power at the peak workload is 4.868 mW on the main line against 4.351 mW on the
+baseline. By the sign-off's power table of each instance, the rise is 0.348 mW in 802 more repair buffers of the
+setup repairs (1,976 against 1,174), 0.099 mW in 684 more hold buffers (719 against 35, the coupled hold stage's 462
+among them), 0.066 mW in larger port buffers and 0.046 mW in restructured gates; the logic that both share rose by
+0.18 mW with the load of the new cells. Fix tried: ``SETUP_SLACK_MARGIN=0`` in the tile (``make pnr-tile
+THREADS=8``, working tree of commit 7028613), since the 40 ps margin asks the repairs under the model for more than
+the tile's input budgets allow. Tile power 4.829 mW (``signoff run ... --only power``), setup under coupling -91.5 ps
+(main line -77.4), plain +25.9 ps, hold under coupling +3.0 ps at FF and -21.5 ps at SS. The margin is not what
+costs the power: the repairs under the model buffer the same nets without it, and setup under coupling lost 14 ps.
+The main line keeps the margin.
+
 What limits the port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -469,18 +483,18 @@ Unchecked
 Where it stands
 ---------------
 
-No run meets the targets of release 1.5 under coupling. The repairs under the model took the spine buses from
--211.4 ps to within a few ps of closing, the flat block's setup from -328.7 to -25.4 ps, and, with a hold repair of
-its own on the routes, the tile's hold at FF to +0.0 ps; the scan chains in the order of the clock tree's leaves
-(E13) left no hold path from a register missing under coupling at SS and 98 at FF, and took the top's repair buffers
-from 12,093 to 9,992. Setup still misses at every level and hold at the top and flat, the tile's power is 12% above
-the baseline's against a 5% target, and the top's repair buffers are 9,992 against 8,650. Three kinds of attempt
-stand for each miss: the repairs under the model (E1, E2, E4, E6), rules and tree shapes for the clock and the loop
-bits (E1 to E4, E6), and margins, stages and orders for the clock's share (E5, E9 and E14 for hold, E8 for setup,
-E11 to E13 for the scan links). What is left is the clock's spread on paths between a port's reference register and
-the register that captures, which the budgets of the ports and of the tile's inputs do not leave room for under this
-model, and the removal check of ``rst_n`` in shift mode. The misses are listed in ``signoff/pending`` with their best
-figures and what limits each.
+No run meets the targets of release 1.5 under coupling. The repairs under the model took the spine buses from -211.4
+ps to within a few ps of closing, the flat block's setup from -328.7 to -25.4 ps, and, with a hold repair of its own
+on the routes, the tile's hold at FF to +0.0 ps; the scan chains in the order of the clock tree's leaves (E13) left no
+hold path from a register missing under coupling at SS and 98 at FF, and took the top's repair buffers from 12,093 to
+9,992. Setup still misses at every level and hold at the top and flat, the tile's power is 12% above the baseline's
+against a 5% target (E7 and E15 did not lower it), and the top's repair buffers are 9,992 against 8,650. Three kinds
+of attempt stand for each miss: the repairs under the model (E1, E2, E4, E6), rules and tree shapes for the clock and
+the loop bits (E1 to E4, E6), and margins, stages and orders for the clock's share (E5, E9 and E14 for hold, E8 for
+setup, E11 to E13 for the scan links). What is left is the clock's spread on paths between a port's reference register
+and the register that captures, which the budgets of the ports and of the tile's inputs do not leave room for under
+this model, and the removal check of ``rst_n`` in shift mode. The misses are listed in ``signoff/pending`` with their
+best figures and what limits each.
 
 The release build of commit 640d71c (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone; runs/release.rst,
 section Release 1.5) equals run E13 file for file (final DEF, netlist and parasitics of both levels compared with

@@ -102,3 +102,5 @@ release15_candidate_640d71c,2026-12-21,640d71c,both,make signoff (--record),92.6
 release15_27df9a6,2026-12-21,27df9a6,both,make signoff (--release),92.6,0,10.4,,0,5198.9,release 1.5: make signoff THREADS=8 SIGNOFF_ARGS=--release on a fresh clone with an empty HOME in 38 min: SIGNOFF PASS rename_tile (28) and rename (30) with --release; floorplan passes; make checks fails on check-crosstalk alone; databases byte for byte those of the candidate and run E13
 views15_640d71c,2026-12-21,640d71c,both,make views,,,,,,,make views THREADS=4 on the candidate's build: 18 files of both levels in 9.5 min; make check-views-sdc passes on the four standalone constraints
 ci_27df9a6,2026-12-21,27df9a6,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci exit 0 after 393 s
+xt_e15_tile,2026-12-21,7028613+,rename_tile,detailed route,-91.5,,-21.5,0,0,,tile without its setup margin (SETUP_SLACK_MARGIN=0): power 4.829 mW (main line 4.868); coupled setup -91.5 (main -77.4) plain +25.9; coupled hold FF +3.0 SS -21.5; the margin is not what costs the power; kept at 40
+ci_7028613,2026-12-21,7028613,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME and PATH /usr/local/bin:/usr/bin:/bin after patch and rsync left its package list: make ci exit 0 after 282 s
