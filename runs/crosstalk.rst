@@ -496,6 +496,6 @@ and the register that captures, which the budgets of the ports and of the tile's
 this model, and the removal check of ``rst_n`` in shift mode. The misses are listed in ``signoff/pending`` with their
 best figures and what limits each.
 
-The release build of commit 640d71c (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone; runs/release.rst,
-section Release 1.5) equals run E13 file for file (final DEF, netlist and parasitics of both levels compared with
+The release build of commit 640d71c (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone;
+runs/release.rst, section Release 1.5) equals run E13 file for file (final DEF, netlist and parasitics of both levels compared with
 ``cmp``), and its ``make check-crosstalk`` gave E13's table to the tenth of a ps.
