@@ -134,7 +134,7 @@ spare-report-fault:
 	@$(call checks_fault,$(call spare_report,tests/cases/spare_gate_used.def,2),spare report: .*NAND2x1_0 is used .* but not in the expected list)
 	@$(call checks_fault,$(call spare_report,tests/cases/spare_gate_used.def,2,tests/cases/spare_gate_used.names),spare report: .*r0c01_NAND2x1_0 is in the expected list but unused)
 
-# pins and outline of both levels against an earlier build (release 1.5: a build of release 1.3)
+# pins and outline of both levels against an earlier build
 PINS_REFERENCE ?=
 PINS_TILE_LEF ?= $(call pnr_results,rename_tile)/rename_tile.lef
 PINS_TOP_DEF ?= $(PNR_TOP_ECO)/6_final.def

@@ -1,7 +1,4 @@
-# release 1.5: routing rules of the clock nets once the tree is built (implementation plan, section Signal
-# integrity): every clock net that reaches no register takes double width and double spacing, and each leaf net,
-# which drives registers' clock pins, double spacing; the rules hold through routing and the routed repair
-# CLOCK_NDR: 1 to give the rules
+# double spacing on the clock nets once the tree is built, leaf nets under a rule of their own
 if { [info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "1" } {
   set block [ord::get_db_block]
   if { [$block findNonDefaultRule clock_trunk] eq "NULL" } {

@@ -1,5 +1,4 @@
-# the kit's cells, the LEFs in IMAGE_LEFS and the DEF in IMAGE_DEF, for the pictures (flow/images.tcl,
-# flow/rename/spine_image.tcl)
+# layout for the pictures
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Coupling between the levels that neither level's extraction sees (review row X6): per tile, the top's M7 wire over
-the tile and its crossings with the tile's M6 signal wires, and the top's M4 and M6 wire that runs beside the tile's
-own wires along its spine edge, within a few tracks, with the parallel length. Reads the routed DEF of both levels
+"""Coupling between the top and each tile that neither level's extraction sees, from the routed DEF of both levels
 and the floorplan's tile places."""
 
 import argparse

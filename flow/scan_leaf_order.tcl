@@ -1,17 +1,12 @@
-# release 1.5: scan chains in the order of the built tree's leaves (SCAN_LEAF_ORDER).
-# The chains were stitched by location at global placement, before the tree existed, so about three links
-# in five joined flops of two different leaf nets, and those links took most of the hold padding in shift mode
-# (runs/crosstalk.rst, runs E11 to E13). Each chain keeps its flops, its head's scan-in net and its last flop (so its
-# ports, length, inverter and synchronizer rule stay as stitched); within it, each next flop is the nearest of a
-# window ahead in stitched order, a change of leaf net counting as extra distance, so that flops of one leaf follow
-# each other without long links.
+# chains follow the built tree's leaves, because they were stitched at global placement before the tree existed
+# and their links between two leaf nets took most of the hold padding in shift mode
 if { ![info exists ::env(SCAN_LEAF_ORDER)] || $::env(SCAN_LEAF_ORDER) != 1 } {
   return
 }
 
 set block [ord::get_db_block]
 
-# each scan flop's predecessor: the scan flop that drives its scan input directly (no buffer lies on a link yet)
+# scan links, flop to flop since no buffer lies on them yet
 set pred {}
 set succ {}
 set flops {}
@@ -60,9 +55,8 @@ foreach inst $flops {
   incr chains
   set tail [lindex $chain end]
 
-  # from the head on, the next flop is the nearest of the first 32 flops not yet taken in stitched order, a flop on
-  # another leaf net counting 10 um farther; the window keeps the chain's course out from its ports and back, and no
-  # flop is left behind by more than the window; the last flop stays last
+  # nearest of the next 32 flops in stitched order, another leaf net counting 10 um farther; the window keeps the
+  # chain's course out from its ports and back, and the last flop stays last
   set body [lrange $chain 0 end-1]
   set count [llength $body]
   set places {}
@@ -113,7 +107,7 @@ foreach inst $flops {
   }
   incr reordered
 
-  # rewire: the new head takes the old head's scan-in net, each other flop its predecessor's output
+  # rewire from the old head's scan-in net
   set head_net [[[$block findInst $head] findITerm SI] getNet]
   set net $head_net
   set previous ""

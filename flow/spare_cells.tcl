@@ -1,14 +1,5 @@
-# spare cells for metal-only ECOs (release 1.3), created after the first global placement and legalized with the rest
-#
-# SPARE_GRID     columns and rows of clusters over the level's rows
-# SPARE_MIX      master and count of each spare gate and buffer in a cluster
-# SPARE_FLOP     master and count of the spare scan flops in a cluster
-# SPARE_TIE      tie-low master that holds every spare input of its cluster
-# SPARE_CLOCK    the clock port whose net, ungated, clocks the spare flops
-#
-# Names: spare_<cluster>_<cell>_<n>, the cluster as r<row>c<column>, and the cluster's tie net spare_<cluster>_tie_lo.
-# The gates, buffer and tie cell are marked against repair and buffer removal, and so is the tie net; the flops are
-# not, since a marked flop stops the tree builder.
+# spare cells for metal-only ECOs, named spare_<cluster>_<cell>_<n> with the tie net spare_<cluster>_tie_lo
+# the spare flops are not marked against repair, since a marked flop stops the tree builder
 
 set block [ord::get_db_block]
 set db [ord::get_db]

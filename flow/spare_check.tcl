@@ -1,8 +1,5 @@
-# every spare cell of the grid is still in the database after routing, and every spare flop is tied and shares a leaf
-# with the level's own registers
-# (release 1.3): repair, buffer removal and the tree builder must have left them; stops the flow otherwise
-# a spare counts as used once an input is off its cluster's tie net (a flop's clock aside) or its output has a load;
-# a used spare keeps its name and is listed with the nets it now serves
+# spare cells after routing
+# a spare counts as used once an input is off its cluster's tie net (a flop's clock aside) or its output has a load
 set block [ord::get_db_block]
 lassign $::env(SPARE_GRID) columns rows
 lassign $::env(SPARE_FLOP) flop_master flop_count

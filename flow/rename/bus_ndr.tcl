@@ -1,8 +1,4 @@
-# release 1.5: double spacing on the spine buses' bits (implementation plan, section Signal integrity): each net into
-# a tile pin whose name starts with one of BUS_NDR_PINS, and each net back from there through buffers and inverters
-# to the register or gate that drives the bit, takes the rule bus_space; sourced before global routing and again
-# after the repair on global routes, whose new buffers bring new nets
-# BUS_NDR_PINS: the pin prefixes, empty for none
+# double spacing on the spine buses' bits
 if { [info exists ::env(BUS_NDR_PINS)] && [string trim $::env(BUS_NDR_PINS)] ne "" } {
   set block [ord::get_db_block]
   if { [$block findNonDefaultRule bus_space] eq "NULL" } {

@@ -1,6 +1,4 @@
-# the nets of the spine buses' bits: each net into a tile pin whose name starts with one of the given prefixes, and
-# each net back from there through buffers and inverters to the register or gate that drives the bit; used by the bus
-# rule (flow/rename/bus_ndr.tcl) and the spine picture (flow/rename/spine_image.tcl)
+# nets of the spine buses' bits, back through repeaters to the driver
 proc spine_bus_nets { block prefixes } {
   set bits 0
   set nets {}

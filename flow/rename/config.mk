@@ -39,8 +39,7 @@ export PLACE_DENSITY = 0.65
 export PRE_GLOBAL_PLACE_TCL = $(TOP_REPAIR_SETTINGS)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
-# spare cells for metal-only ECOs (release 1.3, doc/plan.rst "Spare cells"): two rows of 12 clusters over the spine's
-# rows, each from the cells that synthesis uses most in the top, tied low by one tie cell (59 inputs)
+# spare cells for metal-only ECOs, of the cells that synthesis uses most in the top (59 inputs on one tie cell)
 export SPARE_GRID = 12 2
 export SPARE_MIX = INVx1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
 	AO32x1_ASAP7_75t_R 2 AO221x1_ASAP7_75t_R 1 AO332x1_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 \
@@ -50,8 +49,7 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_R
 export SPARE_CLOCK = clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
-# release 1.2 recovery (runs/recovery.rst), in tools/top_repair_settings.tcl, flow/rename/repair.tcl and
-# flow/rename/grt_repair.tcl; each can be set empty on make's command line to get the flow's own behaviour back
+# top repair settings, each set empty on make's command line for the flow's own behaviour
 # - no buffering of the nets into and over the tiles against crosstalk, which no limit or sign-off check asks for
 export TOP_NOISE_CURES ?= 0
 # - the placement estimate from the spine layers (TOP_WIRE_RC = 1) and the bus nets kept to M4 to M6
@@ -62,8 +60,7 @@ export TOP_BUS_LAYERS ?=
 export TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # - after repair on global routes, cells go back to smaller sizes and higher thresholds where setup keeps 20 ps
 export TOP_RECOVER_POWER ?= 100
-# release 1.5: 40 ps, the margin that the setup repairs keep under the coupling model for the clock's share, which the
-# model does not see (SETUP_SLACK_MARGIN below; runs/crosstalk.rst, run E8)
+# 40 ps as SETUP_SLACK_MARGIN below, for the clock's share under coupling that the model leaves out
 export TOP_RECOVER_SETUP_MARGIN ?= 40
 # - repair keeps every net but the clocks at 63 loads (64 pins with the driver) or fewer, as the floorplan check asks
 #   of the scan enable's tree
@@ -93,15 +90,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_flow.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/rename/post_cts.tcl
-# hold margin of repair: the hold floor of 5 ps that release 1.2 keeps for a later metal-only ECO, plus the worst
-# loss from the flow's estimate on global routes to the sign-off, 2.6 ps on the baseline (runs/recovery.rst)
+# hold margin of repair: a 5 ps floor kept for a later metal-only ECO plus the worst loss of 2.6 ps from the
+# estimate on global routes to the sign-off
 export HOLD_SLACK_MARGIN ?= 8
 
-# release 1.5, timing under coupling (implementation plan, section Signal integrity; runs/crosstalk.rst): repairs aim
-# at the layout tool's coupling model. Double spacing on the clock nets (CLOCK_NDR=1) and on the one-cycle loop's
-# map-write and flag-write bits (BUS_NDR_PINS="bc_dst_ bc_flags_") was tried and is left off: the coupling of these
-# nets lies mostly on the layers above and below, their coupled share did not fall, the routers gave the rule up on
-# part of the wire, and the loop bits came out 7 ps worse under coupling with it than without
+# timing under coupling, repairs aiming at the layout tool's coupling model
+# double spacing on the clock nets and on the loop's map-write and flag-write bits stays off, because their
+# coupling lies mostly on the layers above and below, the routers gave the rule up on part of the wire and the
+# loop bits came out 7 ps worse under coupling with it
 export COUPLING_AIM ?= 1
 export CLOCK_NDR ?= 0
 export BUS_NDR_PINS ?=
@@ -135,7 +131,7 @@ export COUPLED_HOLD_SKIP_FROM ?= dec_* dsp_credit wk_* rt_* fl_* scan_in*
 export COUPLED_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 
 # ECO on the routed top: hold delay cells on setup paths below 30 ps at the slow corner go to SLVT where their
-# endpoint keeps 20 ps of hold at the fast corner (release 1.3, runs/spares.rst)
+# endpoint keeps 20 ps of hold at the fast corner
 export TOP_ECO_SETUP_TARGET ?= 30
 export TOP_ECO_HOLD_KEEP ?= 20
 

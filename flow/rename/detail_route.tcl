@@ -6,16 +6,15 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# hold on the detailed routes (release 1.2): a few scan links lost up to 5 ps from the estimate on global routes to
-# the detailed routes, more than the 2.6 ps that the hold margin allows for on the worst path; they are repaired on
-# the flow's extraction, with routing and extraction again (tools/top_routed_repair.tcl)
-# release 1.5: the repair on the routes aims at the coupling model again (COUPLING_AIM)
+# hold repair on the detailed routes, with the aim at the coupling model set again
+# a few scan links lost up to 5 ps from the global routes to the detailed ones, more than the 2.6 ps of the hold
+# margin, so they are repaired on the extraction
 source $::env(TOP_REPAIR_SETTINGS)
 if { [info exists ::env(TOP_ROUTED_HOLD_MARGIN)] && $::env(TOP_ROUTED_HOLD_MARGIN) ne "" } {
   source $::env(FLOW_DIR)/../tools/top_routed_repair.tcl
 }
 
-# release 1.5: hold repair on the routes under coupling (COUPLED_HOLD_MARGIN, tools/coupled_hold_repair.tcl)
+# hold repair under coupling
 source $::env(FLOW_DIR)/../tools/coupled_hold_repair.tcl
 
 # every spare cell still there after routing

@@ -1,6 +1,6 @@
 source $::env(TOP_REPAIR_SETTINGS)
 
-# release 1.5: double spacing on the loop's bus bits (BUS_NDR_PINS)
+# double spacing on the bus bits
 source $::env(FLOW_DIR)/rename/bus_ndr.tcl
 
 # M7 over the tiles carries only straight decode and dispatch wires, which need none of the room that the

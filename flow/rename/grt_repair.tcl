@@ -1,5 +1,4 @@
-# the top's repair on global routes, in place of the flow's (SKIP_INCREMENTAL_REPAIR): the same steps, with setup and
-# hold repaired apart so that hold repair alone may use the delay cells (flow/rename/repair.tcl)
+# the flow's repair on global routes, with setup and hold apart so that only hold repair uses the delay cells
 source $::env(FLOW_DIR)/rename/repair.tcl
 
 estimate_parasitics -global_routing
@@ -26,8 +25,8 @@ if { [info exists ::env(TOP_RECOVER_POWER)] && $::env(TOP_RECOVER_POWER) ne "" }
   estimate_parasitics -global_routing
 }
 
-# release 1.5: the buffers of the repair bring new bus nets, which take the bus rule too
+# the repair's buffers bring new bus nets, which take the bus rule too
 source $::env(FLOW_DIR)/rename/bus_ndr.tcl
 
-# release 1.5: detailed routing runs without the aim at the coupling model (COUPLING_AIM)
+# detailed routing without the aim at the coupling model
 source $::env(FLOW_DIR)/../tools/coupling_aim_route.tcl

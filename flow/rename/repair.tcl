@@ -1,8 +1,5 @@
-# the top's timing repair after the clock tree and on global routes (release 1.2 recovery)
-# Setup is repaired first with the platform's cells. Hold is then repaired with the kit's delay cells (TOP_HOLD_CELLS)
-# freed as well: the platform bars every cell of fractional drive, these among them, so that hold repair strings
-# BUFx2 and BUFx4 at about 13 and 18 ps each at FF, where HB4xp67 gives about 34 ps for the area of a BUFx4.
-# Only hold repair may use them; they are barred again before any other step.
+# hold repair alone is given the kit's delay cells, because with every cell of fractional drive barred it strings
+# BUFx2 and BUFx4 at about 13 and 18 ps each at FF, where HB4xp67 gives about 34 ps in the area of a BUFx4
 
 proc ::top_repair_timing { } {
   repair_timing_helper -setup

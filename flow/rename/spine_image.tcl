@@ -1,8 +1,5 @@
-# release 1.5: a picture of the routed top's spine (implementation plan, section Signal integrity), M4 and M6 only,
-# with the one-cycle loop's map-write and flag-write bits highlighted (the bits that the plan rules first) and every
-# signal net that carries a non-default routing rule in a second colour; the wakeup and restore bits are counted only
-# run in the GUI (highlights need it), off screen; FLOW_DIR, IMAGE_DEF, IMAGE_LEFS, IMAGE_SPINE (x0 y0 x1 y1 in um),
-# IMAGE_WIDTH, IMAGE_PNG; IMAGE_NETS lists the nets by class
+# routed spine on M4 and M6, loop bits and ruled nets highlighted
+# runs in the GUI off screen, since highlights need it
 source $::env(FLOW_DIR)/image_layout.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/rename/bus_nets.tcl

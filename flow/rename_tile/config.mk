@@ -31,8 +31,7 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rename_tile/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
-# spare cells for metal-only ECOs (release 1.3, doc/plan.rst "Spare cells"): a 4 by 3 grid over the core, each cluster
-# from the cells that synthesis uses most in the tile, tied low by one tie cell (61 inputs)
+# spare cells for metal-only ECOs, of the cells that synthesis uses most in the tile (61 inputs on one tie cell)
 export SPARE_GRID = 4 3
 export SPARE_MIX = INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2 \
 	AO32x1_ASAP7_75t_R 2 AO221x1_ASAP7_75t_R 2 AO332x1_ASAP7_75t_R 1 OR3x1_ASAP7_75t_R 1 OR4x1_ASAP7_75t_R 1 \
@@ -61,9 +60,8 @@ export REPAIR_SDC_FILE = $(FLOW_DIR)/../constraints/rename_tile_flow.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# release 1.5, timing under coupling (implementation plan, section Signal integrity; runs/crosstalk.rst): repairs aim
-# at the layout tool's coupling model; double spacing on the clock nets (CLOCK_NDR=1) was tried and is left off, since
-# the clock nets' coupled share did not fall
+# timing under coupling, repairs aiming at the layout tool's coupling model
+# double spacing on the clock nets stays off, since their coupled share did not fall
 export COUPLING_AIM_TCL = $(FLOW_DIR)/../tools/coupling_aim.tcl
 export COUPLING_AIM ?= 1
 export CLOCK_NDR ?= 0

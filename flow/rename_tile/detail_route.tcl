@@ -1,4 +1,4 @@
-# release 1.5: hold repair on the routes under coupling (COUPLED_HOLD_MARGIN, tools/coupled_hold_repair.tcl)
+# hold repair under coupling
 source $::env(FLOW_DIR)/../tools/coupled_hold_repair.tcl
 
 # every spare cell still there after routing

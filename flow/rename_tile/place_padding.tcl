@@ -4,7 +4,7 @@ set map_cells [get_cells -hierarchical u_map.*]
 set_placement_padding -instances $map_cells -left 1 -right 1
 utl::info FLW 961 "placement padding on [llength $map_cells] map cells"
 
-# release 1.5: repairs aim at the layout tool's coupling model (COUPLING_AIM)
+# repairs aim at the coupling model
 if { [info exists ::env(COUPLING_AIM_TCL)] } {
   source $::env(COUPLING_AIM_TCL)
 }
