@@ -1,8 +1,4 @@
-# the spine buses' timing on the placement estimate against the routed parasitics (release 1.2, review row P3)
-# On the routed top: the worst setup slack at SS into the tiles' pins of each bus, from the platform's placement
-# estimate (one value for every signal wire), from an estimate with the spine layers' values (M4 and M6 east to
-# west, M5 north to south) and from the flow's extraction of the routes.
-# BUS_ODB, BUS_SPEF, BUS_SDC, BUS_REPORT
+# spine buses' worst setup slack at SS on the placement estimates and on the routed extraction
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(BUS_ODB)

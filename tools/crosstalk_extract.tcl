@@ -1,9 +1,6 @@
-# extraction of a routed level for the timing under coupling (make check-crosstalk): the flow's rules, every coupling
-# kept by pairs of nets down to 0 fF, written as SPEF beside the level's netlist
-# the clock network's nets (signal type CLOCK, set by the tree builder) are also written alone, with their names, since
-# the layout tool's coupling model leaves propagated clocks as they are and the check times their couplings itself
-# XT_DB, XT_RULES, XT_RC (sourced: the platform's wire values), XT_LAYER_RC (optional, sourced after), XT_SPEF,
-# XT_CLOCK_SPEF, XT_CLOCK_NETS, XT_NETLIST
+# extraction for the timing under coupling, every coupling kept by pairs of nets
+# clock nets are also written alone, since the coupling model leaves propagated clocks as they are and the
+# crosstalk check times their couplings itself
 read_db $::env(XT_DB)
 source $::env(XT_RC)
 if { [info exists ::env(XT_LAYER_RC)] && $::env(XT_LAYER_RC) ne "" } {
