@@ -166,3 +166,24 @@ check-crosstalk-fault:
 	@$(call checks_fault,$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
 		--top-db $(call checks_results,rename)/6_final.odb --tile-spef $(CHECKS_CROSSTALK_FAULT)/grounded.spef --scopes tile \
 		--modes func --corners slow --out $(CHECKS_CROSSTALK_FAULT)/run,crosstalk: tile_func_slow: the coupled capacitance of rename_tile reads 0.0 fF)
+
+# two tops whose core resets are released one cycle apart, each output of the later one compared with the earlier
+# one's a cycle before
+CHECKS_RELEASE = $(CHECKS_BUILD)/reset_release
+CHECKS_RELEASE_FAULT = $(CHECKS_BUILD)/reset_release_fault
+checks_release_sim = mkdir -p $(1) && cd $(1) && $(CHECKS_SIM) --top reset_release_tb --seed 1 $(3) -v $(abspath $(2)) \
+	$(abspath $(CHECKS_RTL_FILES) tb/reset_release_tb.sv) > sim.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|cycle) ' sim.log || tail sim.log; grep -q '^PASS reset release' sim.log || status=1; exit $$status
+
+.PHONY: check-reset-release check-reset-release-fault
+
+check-reset-release:
+	rm -rf $(CHECKS_RELEASE)
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_RELEASE)/cells.v
+	@($(call checks_release_sim,$(CHECKS_RELEASE)/run,$(CHECKS_RELEASE)/cells.v))
+
+# the same run compared two cycles apart
+check-reset-release-fault:
+	rm -rf $(CHECKS_RELEASE_FAULT)
+	$(PYTHON) checks/cell_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_RELEASE_FAULT)/cells.v
+	@$(call checks_fault,($(call checks_release_sim,$(CHECKS_RELEASE_FAULT)/run,$(CHECKS_RELEASE_FAULT)/cells.v,+shift=2)),reset release: B differs)
