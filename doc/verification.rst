@@ -82,7 +82,7 @@ Each was also built into a copy of the RTL, and all nine runs passed on it. That
 Own checks
 ----------
 
-Besides the sign-off command, ``make checks`` runs the project's own short checks: a scan shift simulation through all 27 chains, a four-state simulation in which no control or dispatch output is unknown after reset, flat timing across both levels, and the targets that the command does not measure. Each is shown failing once on a bad input in ``tests/cases`` (``make check-faults``).
+Besides the sign-off command, ``make checks`` runs the project's own short checks: a scan shift simulation through all 27 chains, a four-state simulation in which no control or dispatch output is unknown after reset, a simulation of two tops whose core resets are released one cycle apart, flat timing across both levels, and the targets that the command does not measure. Each is shown failing once on a bad input in ``tests/cases`` (``make check-faults``).
 
 Release 1.1 ran the same checks on its ECO's database by ``make checks-free-readout``, which left the main line with the ECO.
 
@@ -97,6 +97,8 @@ Release 1.3 adds spare cells to both levels (implementation plan, section Spare 
 For release 1.4 the spare report counts a spare as used once an input is off its cluster's tie net or its output has a load, names each used one with its nets, and fails on a used spare that the level's list of used spares (``eco/error_stop/spares_used.txt`` for the ECO) does not name, or on a listed one that is unused. ``make compare-masks`` compares the ECO's GDS with the 1.3 GDS layer by layer and cell by cell, lists the masks whose merged geometry differs, and fails on a changed base layer, a changed layer at or above M8 and V7, or a moved, added or removed cell. ``make drc-eco-region`` cuts both GDS files to every changed metal and via shape with 2 um around it and runs the kit's rule deck on both cuts; a marker of the ECO's cut that the released cut lacks fails, except for the deck's rules that a via be exactly as wide as the metal above (``V2.M3.AUX.2`` and the like), which the router's vias break all over the release and which are counted and listed instead. ``make checks-error-stop`` runs all three on the ECO with the project's other checks, and ``make check-faults`` shows each failing: a used NAND2 that no list names and a list that names an unused one (spare report), a cell moved by one site (mask comparison; an added M3 wire passes with M3 alone listed), and a 12 nm M3 square, below the layer's width and area (region DRC).
 
 Release 1.5 folds the release 1.4 patches into ``rtl/``, ``model/`` and ``tb/``. ``test=error_stop`` runs with the top's ten other runs in its design file, and the top's coverage and mutants ran again on the folded sources (``make function-rename``, commit baa6a4c): lines 99.3%, branches 95.8%, 28 of 30 mutants caught and 19 of 20 in control logic, the same three survivors as in releases 1.3 and 1.4 (section Mutants). No better test was written for them: each is invisible at the ports under legal traffic, for the reasons given there. The mask comparison and the region DRC left the main line with the ECO, and the spare report has no list of used spares, since no spare is used. ``make eqcheck-rename`` is to prove the top's synthesis netlist against its RTL, the tile a black box in both; it ended without an answer in each of its jobs (tools/README.rst, section Equivalence of the top), so it stands open. The sign-off's proofs stand in for it on the tops of runs E8 and E10 (runs/crosstalk.rst): ``equiv`` proved the final netlist's 828 outputs, 6,340 registers (next states, clocks, edges, resets) and 3,672 tile inputs equal to the synthesis netlist, and ``rtl`` proved the same 828, 6,340 and 3,672 equal to the folded RTL, both with ``scan_en`` at 0 and the scan outputs left out, so the synthesis netlist equals the RTL on those points.
+
+``make check-reset-release`` runs ``tb/reset_release_tb.sv``, which holds two instances of the top. The core reset of instance B is released one cycle after that of instance A, so that B's reset synchronizer takes the release one clock edge later, and every other input of B, ``apb_pclk`` included, is that of A one ``clk`` period later. The stimulus is ordinary traffic: groups from decode, wakeups and retires of the groups that A presents, credits, two flushes, and APB accesses to CTRL, STATUS, FREE, the maps and an unnamed address. Between clock edges every output of B must equal that of A one cycle earlier, in every cycle of the run, of which 700 follow the release. The run also fails unless A presents at least 300 groups, its outputs change in at least 300 cycles and eight APB accesses complete, so that the comparison is not vacuous. It passed with 444 groups, outputs that changed in 530 cycles and 12 accesses, and it passes in Verilator as well. It shows that a release which the synchronizer takes one edge late moves the whole unit by one cycle and changes nothing else, which is the reason given for the removal exception at the synchronizer's set pins in the shift-mode constraints. ``make check-reset-release-fault`` compares the same run at a distance of two cycles, and it fails at the first change of ``dec_ready`` after the release.
 
 ``make check-crosstalk`` times both routed levels and the flat block under the layout tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It fails below its targets, on a level whose coupled capacitance reads zero, where no slack moves between the timing without and with coupling, where a side of the worst register path moves against the direction that the analysis asks, and where the flat session lacks any level's capacitance. ``make check-crosstalk-fault`` times the tile on a copy of its extraction whose couplings are all written as ground (``tests/cases/spef_grounded.py``), and the check fails on the tile's zero coupled capacitance. ``make level-coupling`` measures the coupling between the levels that neither extraction sees; it is a report, not a check.
 
