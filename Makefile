@@ -188,13 +188,15 @@ views: pnr-all
 	$(MAKE) --no-print-directory views-sdc
 	ls -l $(VIEWS)
 
-# mode constraints with the port budgets' reference pins written out, so that they load without the sign-off helper
+# mode constraints with the port budgets' reference written out as numbers, one file for each mode and corner, so
+# that they load without the sign-off helper
 STA ?= sta
 VIEWS_TILE_RESULTS ?= $(call pnr_results,rename_tile)
 VIEWS_TOP_RESULTS ?= $(PNR_TOP_ECO)
 VIEWS_SDC_BUILD ?= build/views_sdc
 VIEWS_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEWS_MODES = func shift
+VIEWS_CORNERS = slow fast
 
 # the kit's releases that the layout reads, SS for slow and FF for fast
 views_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -203,15 +205,18 @@ views_kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(VIEWS_LIB_DIR)/asap7sc7
 VIEWS_LEVELS = $(LEVELS)
 views_layout_results = $(if $(filter rename,$(1)),$(VIEWS_TOP_RESULTS),$(VIEWS_TILE_RESULTS))
 views_design = $(1)
-views_libs = $(call views_kit_libs,$(2)) $(if $(filter rename%,$(subst rename_tile,,$(1))),$(VIEWS_TILE_RESULTS)/rename_tile_$(3).lib)
+views_kit_corner = $(if $(filter slow,$(1)),SS,FF)
+views_libs = $(call views_kit_libs,$(call views_kit_corner,$(2))) \
+	$(if $(filter rename%,$(subst rename_tile,,$(1))),$(VIEWS_TILE_RESULTS)/rename_tile_$(2).lib)
 views_layout = VIEW_DESIGN=$(call views_design,$(1)) VIEW_NETLIST=$(call views_layout_results,$(1))/6_final.v \
-	VIEW_SPEF=$(call views_layout_results,$(1))/6_final.spef \
-	VIEW_SLOW_LIBS="$(call views_libs,$(1),SS,slow)" VIEW_FAST_LIBS="$(call views_libs,$(1),FF,fast)"
-views_check = $(call views_layout,$(1)) VIEW_SDC=$(2) VIEW_SDC_ORIGINAL=$(3) VIEW_CHECK_DIR=$(4) \
-	$(STA) -no_splash -exit checks/views_sdc.tcl
+	VIEW_SPEF=$(call views_layout_results,$(1))/6_final.spef VIEW_CORNER=$(2) VIEW_LIBS="$(call views_libs,$(1),$(2))"
+views_check = $(call views_layout,$(1),$(2)) VIEW_SDC=$(3) VIEW_SDC_ORIGINAL=$(4) VIEW_CHECK_DIR=$(5) \
+	$(STA) -no_splash -exit -threads 1 checks/views_sdc.tcl
 
-VIEWS_SDC = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(level)_$(mode).sdc))
-VIEWS_SDC_CHECKS = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),check-views-sdc-$(level)-$(mode)))
+views_cases = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(level)_$(mode)_$(corner))))
+VIEWS_SDC = $(foreach case,$(views_cases),$(VIEWS)/$(case).sdc)
+VIEWS_SDC_CHECKS = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	check-views-sdc-$(level)-$(mode)-$(corner))))
 
 .PHONY: views-sdc views-sdc-always check-views-sdc check-views-sdc-fault $(VIEWS_SDC_CHECKS)
 
@@ -220,17 +225,18 @@ views-sdc: $(VIEWS_SDC)
 views-sdc-always:
 
 # written afresh every time, since the layout's databases have no rules here
-define views_sdc_level_mode
-$(VIEWS)/$(1)_$(2).sdc: constraints/$(call views_design,$(1))_$(2).sdc views-sdc-always
+define views_sdc_case
+$(VIEWS)/$(1)_$(2)_$(3).sdc: constraints/$(call views_design,$(1))_$(2).sdc views-sdc-always
 	mkdir -p $(VIEWS_SDC_BUILD) $$(@D)
-	$(call views_layout,$(1)) VIEW_SDC_IN=$$< VIEW_SDC_OUT=$$@ $(STA) -no_splash -exit flow/standalone_sdc.tcl \
-		> $(VIEWS_SDC_BUILD)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_SDC_BUILD)/$(1)_$(2).log; exit 1; }
-	grep -E '^(\S+ (slow|fast): |\S+: reference pin|wrote )' $(VIEWS_SDC_BUILD)/$(1)_$(2).log
+	$(call views_layout,$(1),$(3)) VIEW_SDC_IN=$$< VIEW_SDC_OUT=$$@ $(STA) -no_splash -exit -threads 1 flow/standalone_sdc.tcl \
+		> $(VIEWS_SDC_BUILD)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEWS_SDC_BUILD)/$(1)_$(2)_$(3).log; exit 1; }
+	grep -E '^(\S+ (slow|fast): reference |wrote )' $(VIEWS_SDC_BUILD)/$(1)_$(2)_$(3).log
 
-check-views-sdc-$(1)-$(2):
-	$(call views_check,$(1),$(VIEWS)/$(1)_$(2).sdc,constraints/$(call views_design,$(1))_$(2).sdc,$(VIEWS_SDC_BUILD)/check/$(1)_$(2))
+check-views-sdc-$(1)-$(2)-$(3):
+	$(call views_check,$(1),$(3),$(VIEWS)/$(1)_$(2)_$(3).sdc,constraints/$(call views_design,$(1))_$(2).sdc,$(VIEWS_SDC_BUILD)/check/$(1)_$(2)_$(3))
 endef
-$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_level_mode,$(level),$(mode)))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(eval $(call views_sdc_case,$(level),$(mode),$(corner))))))
 
 check-views-sdc:
 	@$(call checks_each,$(VIEWS_SDC_CHECKS))
@@ -239,7 +245,39 @@ check-views-sdc:
 VIEWS_SDC_FAULT = tests/cases/standalone_unmatched_port.sdc
 
 check-views-sdc-fault:
-	@$(call checks_fault,$(call views_check,rename_tile,$(VIEWS_SDC_FAULT),constraints/rename_tile_func.sdc,$(VIEWS_SDC_BUILD)/check/fault),standalone SDC: warning)
+	@$(call checks_fault,$(call views_check,rename_tile,slow,$(VIEWS_SDC_FAULT),constraints/rename_tile_func.sdc,$(VIEWS_SDC_BUILD)/check/fault),standalone SDC: warning)
+
+# port budgets of the views against the sign-off's: the views' netlist and parasitics timed with the hand-off
+# constraints and with the project's constraints through the helper, one session for each mode and corner,
+# worst slack by interface, direction and check
+VIEWS_TIMING_BUILD = $(VIEWS_SDC_BUILD)/timing
+VIEWS_TIMING_JOBS ?= 4
+VIEWS_TIMING_LEVELS = $(addprefix check-views-timing-,$(VIEWS_LEVELS))
+# groups without a path: rst_n is false for hold in functional mode
+VIEWS_TIMING_NO_PATH_rename = func/hold/in/rst_n
+VIEWS_TIMING_NO_PATH_rename_tile =
+views_timing_libs = VIEW_SLOW_LIBS="$(call views_kit_libs,SS) $(if $(filter rename,$(1)),$(VIEWS)/rename_tile_slow.lib)" \
+	VIEW_FAST_LIBS="$(call views_kit_libs,FF) $(if $(filter rename,$(1)),$(VIEWS)/rename_tile_fast.lib)"
+views_timing = VIEW_DESIGN=$(call views_design,$(1)) VIEW_NETLIST=$(VIEWS)/$(1).v VIEW_SPEF=$(VIEWS)/$(1).spef \
+	$(call views_timing_libs,$(1)) VIEW_MODES="$(2)" VIEW_CORNERS="$(3)" VIEW_SIGNOFF_SDC=constraints/$(call views_design,$(1))_{mode}.sdc \
+	VIEW_HANDOFF_SDC=$(4) VIEW_NO_PATH="$(VIEWS_TIMING_NO_PATH_$(1))" VIEW_JOBS=$(VIEWS_TIMING_JOBS) VIEW_CHECK_DIR=$(5) \
+	$(STA) -no_splash -exit -threads 1 checks/views_timing.tcl
+
+.PHONY: check-views-timing check-views-timing-fault $(VIEWS_TIMING_LEVELS)
+
+check-views-timing:
+	@$(call checks_each,$(VIEWS_TIMING_LEVELS))
+
+$(VIEWS_TIMING_LEVELS): check-views-timing-%:
+	$(call views_timing,$*,$(VIEWS_MODES),$(VIEWS_CORNERS),$(VIEWS)/$*_{mode}_{corner}.sdc,$(VIEWS_TIMING_BUILD)/$*)
+
+# the tile's functional constraints at SS with the arrivals of a register about 3 ps later than the reference
+VIEWS_TIMING_FAULT = tests/cases/views_timing_reference_moved.sdc
+
+check-views-timing-fault:
+	@$(call checks_fault,$(call views_timing,rename_tile,func,slow,$(VIEWS_TIMING_FAULT),$(VIEWS_TIMING_BUILD)/fault),views timing: .*differ)
+
+CHECKS_FAULTS += check-views-timing-fault
 
 # CI: the function checks beside the tile's flow through placement and the checks on it
 CI_LANES ?= 4

@@ -1,7 +1,7 @@
 set script [file normalize [info script]]
 set out $::env(VIEW_CHECK_DIR)
 
-# one session of a role: constraints read, then the worst path of every group, check type and corner
+# one session of a role at one corner: constraints read, then the worst path of every group and check type
 if { [info exists ::env(VIEW_ROLE)] } {
   source [file join [file dirname $script] .. flow read_layout.tcl]
   set role $::env(VIEW_ROLE)
@@ -22,13 +22,9 @@ if { [info exists ::env(VIEW_ROLE)] } {
 
   # parasitics again, since loads set after the first read are not timed until then
   sta::redirect_string_begin
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(VIEW_SPEF)
-  }
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format full -digits 2
-    }
+  read_spef -corner $corner $::env(VIEW_SPEF)
+  foreach delay {max min} {
+    report_checks -path_delay $delay -group_path_count 1 -format full -digits 2
   }
   set report [sta::redirect_string_end]
 
@@ -43,7 +39,6 @@ if { [info exists ::env(VIEW_ROLE)] } {
       {^Endpoint: (\S+)} { set end [lindex $match 1] }
       {^Path Group: (.+)$} { set group [lindex $match 1] }
       {^Path Type: (\S+)} { set type [dict get {max setup min hold} [lindex $match 1]] }
-      {^Corner: (\S+)} { set corner [lindex $match 1] }
       {^\s*(-?[0-9.]+)\s+slack \(} {
         puts $results [list path $corner $type $group $start $end [lindex $match 1]]
       }
@@ -115,7 +110,7 @@ foreach key $keys {
   if { $other_start ne $start || $other_end ne $end } {
     puts [format "%-38s standalone  %s -> %s" "" $other_start $other_end]
     lappend failures "$corner $type $group: the worst path differs"
-  } elseif { $other_slack ne $slack } {
+  } elseif { abs($other_slack - $slack) > 0.01 } {
     lappend failures "$corner $type $group: slack $slack ps in the original, $other_slack ps standalone"
   }
 }

@@ -42,6 +42,18 @@ every port, shift mode                    4 ns        4 ns         both at 100 M
 
 ``rst_n`` is bounded to one core period of wire and gating delay, since it is released through a synchronizer. The period is 1,111 ps with 30 ps of setup and 10 ps of hold uncertainty and a 5% derate on cells and wires, at the slow (SS, maximum RC) and fast (FF, minimum RC) corners.
 
+The reference of every budget is the clock pin of one register, the one whose arrival lies nearest the mean of its clock's registers. The sign-off times each corner in a session of its own and picks the register there, so the reference differs by corner, and at the top's core clock it arrives about 115 ps later at SS than at FF. The hand-off constraints therefore carry the reference as numbers, not as a pin: there is one file for each mode and corner, which sets the reference's early and late arrival at that corner, and every budget adds them to an input delay and takes them off an output delay. Setup counts from the late arrival and hold from the early one, as OpenSTA does with a reference pin. No register is named, so a spare flop, which a metal-only ECO may use or reconnect, can never become the reference, and a file is valid at its own corner only. The arrivals of the release 1.5 build are given below, in ps.
+
+=============== ===== ============ =============== ===============
+Level           Mode  Clock        SS, early/late  FF, early/late
+=============== ===== ============ =============== ===============
+``rename``      func  ``clk``      268.53 / 314.81 171.89 / 200.57
+``rename``      shift ``clk``      269.01 / 315.10 175.94 / 204.04
+``rename``      both  ``apb_pclk`` 41.83 / 50.39   27.48 / 32.46
+``rename_tile`` func  ``clk``      127.78 / 157.15 74.32 / 87.61
+``rename_tile`` shift ``clk``      127.82 / 153.62 74.13 / 87.90
+=============== ===== ============ =============== ===============
+
 Clock
 -----
 
@@ -54,7 +66,7 @@ insertion delay, ``clk`` to registers   297.6 to 328.2 ps 187.0 to 208.8 ps
 skew, spread of the late arrivals       30.6 ps           21.9 ps
 ======================================= ================= =================
 
-The target is an insertion delay of at most 600 ps and a skew of at most 100 ps. A chip clock tree that balances decode and dispatch against this block should aim at the block's mean arrival, which the standalone constraints carry as the reference pin of each port budget.
+The target is an insertion delay of at most 600 ps and a skew of at most 100 ps. A chip clock tree that balances decode and dispatch against this block should aim at the block's mean arrival, which the hand-off constraints carry as the reference arrival of each port budget.
 
 Resets
 ------
@@ -99,13 +111,15 @@ File                           Contents
 ``rename_slow.lib``            timing view at SS, written in a session with only that corner loaded
 ``rename_fast.lib``            timing view at FF, likewise
 ``rename.v``, ``rename.spef``  the top's netlist and parasitics, tiles as instances
-``rename_func.sdc``            functional mode, standalone
-``rename_shift.sdc``           shift mode, standalone
+``rename_func_slow.sdc``       functional mode at SS, standalone
+``rename_func_fast.sdc``       functional mode at FF, likewise
+``rename_shift_slow.sdc``      shift mode at SS, likewise
+``rename_shift_fast.sdc``      shift mode at FF, likewise
 ``rename_tile.*``              the same views of the tile
 ``*_spares.csv``               since release 1.3: each level's spare cells (instance, cell, place, orientation)
 ============================== =========================================================================
 
-The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have those values written out as a reference pin for each clock and mode, propagate the clocks themselves, and need nothing but OpenSTA. They load with no warning and time the same worst paths as the project's constraints at both corners (run record Standalone mode constraints for the hand-off views). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.
+The mode constraints of the project set their budgets against the built tree through the sign-off command's helper. The handed-over files have the reference's arrival written out for each clock, mode and corner (section Timing budgets), propagate the clocks themselves, and need nothing but OpenSTA. Each loads with no warning and times the same worst paths as the project's constraints in a session of its corner (``make check-views-sdc``), and the worst slack of every port group, by interface, direction and check, is within 1 ps of the sign-off's (``make check-views-timing``). Each timing view was written without the input driving cell, which would otherwise add the clock pin's driver to every arc.
 
 Releases 1.1 to 1.3
 -------------------

@@ -88,7 +88,7 @@ Release 1.1 ran the same checks on its ECO's database by ``make checks-free-read
 
 Release 1.2 adds the table of the top's repair buffers by step and class (``make pnr-buffer-classes``, ``flow/repair_buffers.tcl`` and ``flow/repair_classes.py``), which stops on a row that it cannot classify; ``make repair-classes-fault`` shows it failing on a table with a tile pin that no bus names, and ``make check-faults`` runs that case with the others. The flow's estimate in both modes (``make pnr-top-estimate``), the spine buses' estimate against the routes (``make pnr-top-bus-estimate``) are reports for the run record, not checks; the release 1.2 report of the timing with the layout tool's crosstalk terms (``make pnr-top-crosstalk``) gave way to ``make check-crosstalk`` in release 1.5.
 
-Two checks serve the hand-off. ``make check-views-sdc`` loads each standalone mode constraint file in a plain OpenSTA session, fails on any warning, and compares its worst paths with those of the project's constraints. ``make ir-maps`` stops on a drop table without its voltage column or without rows. Both are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. Their two fault targets were run on the clean sign-off's databases, and both faults were caught.
+Three checks serve the hand-off. ``make check-views-sdc`` loads each standalone constraint file, one for each mode and corner, in a plain OpenSTA session of that corner, fails on any warning, and compares its worst paths with those of the project's constraints. ``make check-views-timing`` times the views' netlists and parasitics (the top with the tile's Liberty views) in both modes at SS and at FF, one corner to a session, with the hand-off constraints and with the project's constraints through the sign-off helper. It groups the ports by interface prefix (``dec_``, ``dsp_``, ``wk_``, ``rt_`` with ``fl_``, ``apb_``, ``scan_``, ``rst_n`` at the top), inputs and outputs apart, and leaves out the clocks and ``scan_en``, which the mode's case analysis holds. It fails where the worst setup or hold slack of a group differs by more than 1 ps, where a group has no path on either side, or on any error or hand-off warning. The hold of ``rst_n`` in functional mode is false and is listed in the Makefile as a group without a path. ``make ir-maps`` stops on a drop table without its voltage column or without rows. All three are shown failing on bad inputs in ``tests/cases`` by ``make check-faults``. The first two fault targets were run on the clean sign-off's databases, and both faults were caught.
 
 Release 1.3 adds spare cells to both levels (implementation plan, section Spare cells). The four own checks that count scan flops or registers leave out only a spare flop whose data, scan input and scan enable all lie on its cluster's tie net, and print those on a line of their own: the floorplan and scan check, the placed-design check, the scan-chain check and flat timing. The placed-design check now also follows ``scan_en`` through buffers and inverters to every scan enable, and flat timing checks that every other register's scan enable holds the value of ``scan_en`` in each mode, so that a spare put to use fails both. The fault case ``tests/cases/spare_flop_untied.tcl`` puts one spare flop's data on a spare inverter that follows a working flop, and each of the four checks fails on it: the placed-design and floorplan checks in ``make check-cases`` (CI), the scan-chain and flat timing checks in ``make check-scan-spare-fault`` and ``make check-flat-timing-spare-fault`` (``make check-faults``).
 

@@ -1,16 +1,12 @@
-# one level's routed netlist and parasitics at both corners, any macro by its Liberty view
+# one level's routed netlist and parasitics at one corner, any macro by its Liberty view
 # the kit's Liberty puts timing groups on output pins, and the warning repeats for every cell
 suppress_msg 1212
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env(VIEW_[string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
+set corner $::env(VIEW_CORNER)
+define_corners $corner
+foreach library $::env(VIEW_LIBS) {
+  read_liberty -corner $corner $library
 }
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(VIEW_DESIGN)
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VIEW_SPEF)
-}
+read_spef -corner $corner $::env(VIEW_SPEF)

@@ -1,16 +1,15 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# the mode's constraints with the helper, on the built tree
+# the mode's constraints with the helper, on the built tree, at this corner alone as the sign-off reads them
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_IN)
 
 # parasitics again, since loads set after the first read are not timed until then
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VIEW_SPEF)
-}
+read_spef -corner $corner $::env(VIEW_SPEF)
 
 # budget lines and the words the helper gave them
-set file [open $::env(VIEW_SDC_IN)]
+set source_sdc $::env(VIEW_SDC_IN)
+set file [open $source_sdc]
 set lines [split [read -nonewline $file] \n]
 close $file
 
@@ -21,7 +20,7 @@ foreach line $lines {
   }
 }
 if { ![dict size $budgets] } {
-  error "$::env(VIEW_SDC_IN) has no line of the form 'set NAME \[at_mean_arrival CLOCK\]'"
+  error "$source_sdc has no line of the form 'set NAME \[at_mean_arrival CLOCK\]'"
 }
 
 proc pin_name { words } {
@@ -32,80 +31,56 @@ proc pin_name { words } {
   return [get_full_name [lindex $words $at+1]]
 }
 
-# the answer after the second read must be the one the constraints took
-set resolved {}
+# the reference register and its clock arrival, early and late, after the second read
+set references {}
 dict for {variable clock} $budgets {
-  set words [set ::$variable]
-  set pin [pin_name $words]
+  set pin [pin_name [set ::$variable]]
   set again [pin_name [at_mean_arrival $clock]]
   if { $again ne $pin } {
     error "$clock: the reference pin moved from '$pin' to '$again' once the parasitics were read again"
   }
   if { $pin eq "" } {
-    dict set resolved $variable "\[list -clock $clock\]"
-    puts "$clock: no reference pin, the clock is ideal"
-  } else {
-    if { [llength [get_pins -quiet $pin]] != 1 } {
-      error "$clock: '$pin' does not name exactly one pin"
-    }
-    dict set resolved $variable "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
-    puts "$clock: reference pin $pin"
+    error "$clock: the helper gave no reference pin, so the clock tree is not built"
   }
+  sta::redirect_string_begin
+  report_arrival -digits 4 [get_pins $pin]
+  set report [sta::redirect_string_end]
+  if { ![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $report -> early late] } {
+    error "$clock: no rising arrival at $pin in\n$report"
+  }
+  dict set references $variable [list $clock $pin $early $late]
+  puts [format "%s %s: reference %s, early %.4f ps, late %.4f ps" $clock $corner $pin $early $late]
 }
 
-# sign-off times each corner in a session of its own, and there, in openroad, the helper leaves macros out of
-# the sinks, which it cannot tell apart in sta; print how far the shared pin sits from the register it would take
-proc report_signoff_choice { clock shared } {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set latencies {}
-  set macros 0
-  dict for {pin corners} $pins {
-    if { [get_property [$pin instance] is_macro] } {
-      incr macros
-      continue
-    }
-    dict set latencies [get_full_name $pin] upright [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    dict set latencies [get_full_name $pin] any $corners
+# budgets against the reference's arrival as numbers
+# setup counts from the late arrival and hold from the early one, as OpenSTA times a reference pin. An output's
+# required time counts from the reference, so the arrival is taken off its delay.
+proc budget_line { line } {
+  if { ![regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+)\s+(\S.*)$} \
+          $line -> indent command variable side value targets] } {
+    return ""
   }
-
-  foreach corner [dict keys $means] {
-    set sum 0.0
-    dict for {pin times} $latencies {
-      set sum [expr { $sum + [dict get $times any $corner] }]
-    }
-    set mean [expr { $sum / [dict size $latencies] }]
-    set ranked {}
-    dict for {pin times} $latencies {
-      if { [dict exists $times upright $name $corner] } {
-        lappend ranked [list [expr { abs([dict get $times upright $name $corner] - $mean) }] $pin]
-      }
-    }
-    set alone [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-    set shift [expr { [dict get $latencies $shared upright $name $corner] - [dict get $latencies $alone upright $name $corner] }]
-    puts [format "%s %s: mean %.2f ps in this session, %.2f ps without %d macro clock pins, alone %s, shared pin %+.3f ps from it" \
-      $clock $corner [sta::time_sta_ui [dict get $means $corner]] [sta::time_sta_ui $mean] $macros $alone [sta::time_sta_ui $shift]]
+  if { ![dict exists $::references $variable] } {
+    return ""
   }
+  set clock [lindex [dict get $::references $variable] 0]
+  set arrival ${variable}_[dict get {max late min early} $side]
+  set sign [dict get {set_input_delay + set_output_delay -} $command]
+  return "${indent}$command -clock $clock -$side \[expr {$value $sign \$$arrival}\] $targets"
 }
 
-dict for {variable clock} $budgets {
-  set pin [pin_name [set ::$variable]]
-  if { $pin ne "" } {
-    report_signoff_choice $clock $pin
-  }
-}
-
-# the helper's source line goes, and each budget line takes its words
-set source_sdc $::env(VIEW_SDC_IN)
 set propagated {}
 foreach clock [all_clocks] {
   if { [$clock is_propagated] } {
     lappend propagated [get_name $clock]
   }
 }
+set corner_name [dict get {slow SS fast FF} $corner]
 set output [list "# generated by [info script] from $source_sdc, which is the file to edit" \
-  "# reference pins resolved on $::env(VIEW_NETLIST) with $::env(VIEW_SPEF)"]
+  "# for the $corner_name corner alone, with reference arrivals from $::env(VIEW_NETLIST) and $::env(VIEW_SPEF)"]
 set first 1
 foreach line $lines {
+  set code [lindex [split $line #] 0]
   if { [regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line] } {
     continue
   }
@@ -113,13 +88,30 @@ foreach line $lines {
     if { $first && [llength $propagated] } {
       lappend output "${indent}# clocks propagate on the built tree"
       lappend output "${indent}set_propagated_clock \[get_clocks {[lsort $propagated]}\]"
+      lappend output ""
     }
+    if { $first } {
+      lappend output "${indent}# budgets count from the reference's late arrival for setup and its early arrival for hold"
+    }
+    lassign [dict get $references $variable] clock pin early late
+    lappend output "${indent}# $clock at $pin, the register nearest its mean arrival at $corner_name"
+    lappend output "${indent}set ${variable}_early $early"
+    lappend output "${indent}set ${variable}_late $late"
     set first 0
-    lappend output "${indent}set $variable [dict get $resolved $variable]"
     continue
   }
-  if { [regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built} [lindex [split $line #] 0]] } {
+  set written [budget_line $line]
+  if { $written ne "" } {
+    lappend output $written
+    continue
+  }
+  if { [regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built} $code] } {
     error "$source_sdc still needs the helper here: $line"
+  }
+  dict for {variable reference} $references {
+    if { [regexp "\\\$$variable\\M" $code] } {
+      error "$source_sdc uses \$$variable outside a budget line of the form 'set_input_delay {*}\$$variable -max|-min VALUE PORTS': $line"
+    }
   }
   lappend output $line
 }
