@@ -42,7 +42,7 @@ every port, shift mode                    4 ns        4 ns         both at 100 M
 
 ``rst_n`` is bounded to one core period of wire and gating delay, since it is released through a synchronizer. The period is 1,111 ps with 30 ps of setup and 10 ps of hold uncertainty and a 5% derate on cells and wires, at the slow (SS, maximum RC) and fast (FF, minimum RC) corners.
 
-The reference of every budget is the clock pin of one register, the one whose arrival lies nearest the mean of its clock's registers. The sign-off times each corner in a session of its own and picks the register there, so the reference differs by corner, and at the top's core clock it arrives about 115 ps later at SS than at FF. The hand-off constraints therefore carry the reference as numbers, not as a pin: there is one file for each mode and corner, which sets the reference's early and late arrival at that corner, and every budget adds them to an input delay and takes them off an output delay. Setup counts from the late arrival and hold from the early one, as OpenSTA does with a reference pin. No register is named, so the files depend neither on a spare flop, which a metal-only ECO may use or reconnect, nor on any other single register, and a file is valid at its own corner only. The arrivals of the release 1.5 build are given below, in ps.
+The reference of every budget is the clock pin of one register, the one whose arrival lies nearest the mean of its clock's registers. The sign-off times each corner in a session of its own and picks the register there, so the reference differs by corner, and at the top's core clock it arrives about 115 ps later at SS than at FF. The hand-off constraints therefore carry the reference as numbers, not as a pin: there is one file for each mode and corner, which sets the reference's early and late arrival at that corner, and every budget adds them to an input delay and takes them off an output delay. Setup counts from the late arrival and hold from the early one, as OpenSTA does with a reference pin. No register is named, so the files depend neither on a spare flop, which a metal-only ECO may use or reconnect, nor on any other single register, and a file is valid at its own corner only. The arrivals of the release 1.5 build, timed on the views' netlists and parasitics, are given below in ps.
 
 =============== ===== ============ =============== ===============
 Level           Mode  Clock        SS, early/late  FF, early/late
