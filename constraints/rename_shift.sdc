@@ -70,6 +70,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[26]}]
 # core reset, driven by the tester against the shift clock
 set_input_delay {*}$core -max 4000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
+# removal at the reset synchronizer's own set pins is checked against the edge before, because a release that either
+# flop takes one edge early finds the second flop's data still set at that edge, so the synchronizer's output and the
+# whole release move by one cycle
+set_multicycle_path -hold 1 -from [get_ports rst_n] -to [get_pins {u_reset.u_reset_sync.stages[0]$_DFF_PN1_/SETN u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN}]
 
 # crossings between clk and apb_pclk
 # the two chains and domains stay asynchronous in shift; each crossing keeps the functional bound of one core period
