@@ -1,30 +1,19 @@
-# one session of make check-crosstalk: a level, or both levels flat, in one mode at one corner, timed on the check's
-# extraction (couplings kept by pairs of nets) first with coupling capacitance as ground ("plain") and then under
-# coupling ("coupled"):
-# - data nets by the layout tool's coupling model, set_signoff_aim with its coupling terms alone
-#   (set_signoff_parts -fitted_terms 0 -layout 0), in which neighbours put late edges off and hasten early ones;
-# - clock nets, which that model leaves as they are, by their own couplings read twice: on the late side each
-#   coupling counts twice (every neighbour switching against the edge), on the early side not at all (every neighbour
-#   switching with it), so that a launching clock is late and a capturing clock early for setup, and the reverse
-#   for hold, with the common part of both trees given back by reconvergence pessimism removal.
-#
-# XT_LEFS, XT_LIBS, XT_NETLISTS, XT_TOP    cells' and blocks' LEF, the corner's Liberty, netlists, top module
-# XT_SPEF, XT_CLOCK_SPEF                   the top module's parasitics, and those of its clock nets alone
-# XT_BLOCK, XT_BLOCK_SPEF, XT_BLOCK_CLOCK_SPEF
-#                                          flat: the block's module and its parasitics, read into each instance
-# XT_SDC, XT_CHECKS, XT_CLOCK              constraints; max and/or min; the clock whose register paths show the sides
-# XT_PATHS                                 worst paths of each check whose stages are compared
-# XT_FIGURES, XT_REPORT                    lines for the check's judge, and paths in full
-foreach lef $::env(XT_LEFS) {
-  read_lef $lef
-}
 foreach library $::env(XT_LIBS) {
   read_liberty $library
 }
-foreach netlist $::env(XT_NETLISTS) {
-  read_verilog $netlist
+
+# a level from its routed database, as the repairs on it read it; flat timing links both netlists
+# the database keeps the flow's aim at the coupling model, which the plain timing must not have
+if { [info exists ::env(XT_DB)] && $::env(XT_DB) ne "" } {
+  read_db $::env(XT_DB)
+  set_signoff_aim -off
+  set_signoff_parts -reset
+} else {
+  foreach netlist $::env(XT_NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $::env(XT_TOP)
 }
-link_design $::env(XT_TOP)
 
 set blocks {}
 if { [info exists ::env(XT_BLOCK)] && $::env(XT_BLOCK) ne "" } {
@@ -34,7 +23,7 @@ if { [info exists ::env(XT_BLOCK)] && $::env(XT_BLOCK) ne "" } {
   }
 }
 
-# args: read_spef's options for the clock files; the block's files go into each instance
+# the block's files go into each instance
 proc read_parasitics { clocks_only args } {
   foreach block $::blocks {
     set file [expr { $clocks_only ? $::env(XT_BLOCK_CLOCK_SPEF) : $::env(XT_BLOCK_SPEF) }]
@@ -47,6 +36,7 @@ read_parasitics 0
 set ::clock_tree_built 1
 read_sdc $::env(XT_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] coupled_reference.tcl]
 
 proc coupled_on {} {
   read_parasitics 1 -max -coupling_reduction_factor 2
@@ -61,6 +51,49 @@ proc coupled_off {} {
   read_parasitics 1
 }
 
+
+# worst slack of each port's paths, by check
+proc port_slacks { checks } {
+  set slacks {}
+  foreach min_max $checks {
+    foreach port [all_inputs -no_clocks] {
+      set ends [find_timing_paths -path_delay $min_max -from $port -group_path_count 1 -endpoint_path_count 1]
+      dict set slacks "$min_max [get_full_name $port]" [lsort -real [lmap path_end $ends { $path_end slack }]]
+    }
+    foreach port [all_outputs] {
+      set ends [find_timing_paths -path_delay $min_max -to $port -group_path_count 1 -endpoint_path_count 1]
+      dict set slacks "$min_max [get_full_name $port]" [lsort -real [lmap path_end $ends { $path_end slack }]]
+    }
+  }
+  return $slacks
+}
+
+# nets of a register's clock, from its clock pin back to the clock port
+proc clock_nets { clock_pin } {
+  set nets {}
+  set pin [get_pins $clock_pin]
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { ![llength $net] } {
+      break
+    }
+    lappend nets [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if { [llength $inputs] > 1 } {
+      set inputs [get_pins -quiet [get_full_name $cell]/CLK]
+    }
+    if { [llength $inputs] != 1 } {
+      break
+    }
+    set pin $inputs
+  }
+  return $nets
+}
 set figures [open $::env(XT_FIGURES) w]
 set report [open $::env(XT_REPORT) w]
 set unit 1e-12
@@ -152,11 +185,47 @@ proc ps { value } {
 }
 
 set checks $::env(XT_CHECKS)
+set constraints $::env(XT_FIGURES).sdc
+set budgets [reference_budgets $constraints]
+set plain_reference {}
+dict for {key value} $budgets {
+  lassign $value budget pin side
+  dict set plain_reference "$pin $side" [reference_arrival $pin $side [lindex $key 1]]
+}
+
+# budgets as numbers, unless the reference is left to move with its own clock wires
+set held [expr { ![info exists ::env(XT_REFERENCE)] || $::env(XT_REFERENCE) ne "moving" }]
+if { $held } {
+  set before [port_slacks $checks]
+  reference_hold $constraints
+  set after [port_slacks $checks]
+  dict for {key slacks} $before {
+    set again [dict get $after $key]
+    if { [llength $slacks] != [llength $again] } {
+      utl::error FLW 966 "port $key: [llength $slacks] path groups with the reference pin, [llength $again] with its arrival as a number"
+    }
+    foreach slack $slacks other $again {
+      if { abs($slack - $other) > 0.01 } {
+        utl::error FLW 967 "port $key: slack $slack with the reference pin, $other with its arrival as a number"
+      }
+    }
+  }
+  puts $figures "held [dict size $before] [dict size $plain_reference]"
+}
+
 foreach min_max $checks {
   set plain_ws($min_max) [worst $min_max]
   set plain_failing($min_max) [llength [failing $min_max]]
 }
 coupled_on
+
+# reference arrivals as each timing counts the budgets from them
+dict for {key arrivals} [reference_used $constraints $budgets] {
+  lassign $key pin side
+  set own [reference_arrival $pin $side {}]
+  puts $figures [format "reference %s %.3f %.3f %.3f %.3f %s" $side [dict get $plain_reference $key] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $own $pin]
+}
 # every end that fails under coupling, with its start
 foreach min_max $checks {
   set coupled_ws($min_max) [worst $min_max]
@@ -278,6 +347,89 @@ foreach net [lsort [array names victims]] {
   }
   set aggressors [lrange [lsort -real -decreasing -index 1 $aggressors] 0 2]
   puts $figures [format "net %s %.4f %.4f %s" $net {*}$total [join [lmap item $aggressors { join $item = }] ,]]
+}
+# port paths timed with every clock net coupled but their own register's, and with the data model off, so that
+# nothing on the path is coupled; with the budgets held they must time as without coupling
+proc spef_subset { source target names } {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set first [string first "\n*D_NET " $text]
+  set header [string range $text 0 $first]
+  set index {}
+  foreach line [split $header "\n"] {
+    if { [regexp {^\*([0-9]+) (\S+)$} $line -> number name] } {
+      dict set index [regsub -all {\\(.)} $name {\1}] $number
+    }
+  }
+  set channel [open $target w]
+  puts -nonewline $channel $header
+  foreach name $names {
+    set key [expr { [dict exists $index $name] ? "*[dict get $index $name]" : $name }]
+    set start [string first "\n*D_NET $key " $text]
+    if { $start < 0 } {
+      utl::error FLW 968 "net $name is not in $source"
+    }
+    set end [string first "\n*END" $text $start]
+    puts -nonewline $channel [string range $text $start+1 $end+5]
+  }
+  puts $channel ""
+  close $channel
+}
+
+set picked {}
+foreach min_max $checks {
+  foreach {from to} [list [all_inputs -no_clocks] [all_registers -data_pins] [all_registers -clock_pins] [all_outputs]] {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay $min_max -from $from -to $to -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack] {
+      set points [path_points $path_end]
+      set pins [lmap point $points { lindex $point 0 }]
+      if { [llength [lsearch -all -regexp $pins {/.*/}]] } {
+        continue
+      }
+      lappend picked [list $min_max $points]
+      if { [incr count] == $::env(XT_BARE) } {
+        break
+      }
+    }
+  }
+}
+set own_clock {}
+foreach item $picked {
+  lassign $item min_max points
+  foreach pin [list [lindex $points 0 0] [lindex $points end 0]] {
+    if { ![llength [get_pins -quiet $pin]] } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $pin]]]/CLK]
+    if { [llength $clock_pin] } {
+      foreach net [clock_nets $clock_pin] {
+        dict set own_clock $net 1
+      }
+    }
+  }
+}
+coupled_off
+set bare_plain {}
+foreach item $picked {
+  lassign $item min_max points
+  set path_end [same_path $min_max $points]
+  lappend bare_plain [expr { $path_end eq "" ? "" : [$path_end slack] }]
+}
+read_parasitics 1 -max -coupling_reduction_factor 2
+read_parasitics 1 -min -coupling_reduction_factor 0
+set own_spef $::env(XT_FIGURES).own.spef
+spef_subset $::env(XT_CLOCK_SPEF) $own_spef [dict keys $own_clock]
+read_spef -keep_capacitive_coupling $own_spef
+foreach item $picked plain $bare_plain {
+  lassign $item min_max points
+  set path_end [same_path $min_max $points]
+  if { $plain eq "" || $path_end eq "" } {
+    puts $figures "lost $min_max [lindex $points 0 0] [lindex $points end 0]"
+    continue
+  }
+  puts $figures "bare $min_max [ps $plain] [ps [$path_end slack]] [lindex $points 0 0] [lindex $points end 0]"
 }
 puts $figures "done"
 close $figures

@@ -29,7 +29,7 @@ PNR_TOP_ORFS = $(call pnr_orfs,rename) $(call pnr_keep,rename) SYNTH_NETLIST_FIL
 
 .PHONY: pnr-floorplan pnr-tile-place pnr-tile-repair pnr-tile-cts pnr-tile-grt pnr-tile-route pnr-tile-final \
 	pnr-tile-abstract pnr-tile pnr-top-place pnr-top-repair pnr-top-cts pnr-top-grt pnr-top-estimate pnr-top-bus-estimate pnr-top-route \
-	pnr-top-final pnr-top-eco pnr-top pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count pnr-buffer-classes
+	pnr-top-final pnr-top-eco pnr-top pnr-coupled-ends pnr-flat pnr-all pnr-place pnr-images pnr-check pnr-route-estimate pnr-count pnr-buffer-classes
 
 pnr-floorplan: $(PNR_FLOORPLAN)/floorplan.json
 
@@ -106,14 +106,42 @@ pnr-top-final: pnr-top-route
 # ECO on the routed top as the variant eco (Vt of the tiles' leaf clock buffers, net names), then its final views
 PNR_TOP_ECO = $(PNR_BUILD)/rename/results/asap7/rename/eco
 
+# repairs under coupling on the routed top, one corner a session, so that each counts the port budgets from its own
+# corner's reference (tools/coupled_repair.tcl); with no margin set a session passes the layout on
+pnr_coupled = $(PNR_TOP_ORFS) FLOW_VARIANT=eco CORNERS=$(1) COUPLED_CORNER=$(1) COUPLED_DB_IN=$(2) COUPLED_SPEF_IN=$(3) \
+	COUPLED_SDC=$(PNR_TOP_SDC) COUPLED_LAYER_RC=$(PNR_ROOT)/flow/rename/layer_rc.tcl \
+	COUPLED_DB_OUT=$(PNR_TOP_ECO)/6_0_coupled_$(1).odb COUPLED_SPEF_OUT=$(PNR_TOP_ECO)/6_0_coupled_$(1).spef \
+	RUN_SCRIPT=$(PNR_ROOT)/tools/coupled_repair.tcl RUN_LOG_NAME_STEM=6_0_coupled_$(1) $(4) run
+
+# the slow corner's setup list under coupling reaches this slack; a delay cell costs the slow corner up to this
+# factor times what it gives at the fast one
+COUPLED_SETUP_KEEP ?= 200
+COUPLED_SETUP_FACTOR ?= 2.5
+
 pnr-top-eco: pnr-top-final
 	mkdir -p $(PNR_TOP_ECO) $(PNR_BUILD)/rename/logs/asap7/rename/eco $(PNR_BUILD)/rename/reports/asap7/rename/eco
 	cp $(PNR_TOP_RESULTS)/5_route.sdc $(PNR_TOP_RESULTS)/6_1_fill.sdc $(PNR_TOP_ECO)/
-	$(PNR_TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PNR_ROOT)/flow/rename/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(call pnr_coupled,slow,../base/6_1_fill.odb,$(PNR_TOP_RESULTS)/6_final.spef,)
+	$(call pnr_coupled,slow,6_0_coupled_slow.odb,,COUPLED_ENDS=$(PNR_TOP_ECO)/6_0_coupled_setup.txt \
+		COUPLED_ENDS_MARGIN=$(COUPLED_SETUP_KEEP))
+	$(call pnr_coupled,fast,6_0_coupled_slow.odb,$(PNR_TOP_ECO)/6_0_coupled_slow.spef,COUPLED_SETUP_MARGIN= \
+		COUPLED_SETUP_PATHS=$(PNR_TOP_ECO)/6_0_coupled_setup.txt COUPLED_SETUP_KEEP=$(COUPLED_SETUP_KEEP) \
+		COUPLED_SETUP_FACTOR=$(COUPLED_SETUP_FACTOR))
+	$(call pnr_coupled,slow,6_0_coupled_fast.odb,$(PNR_TOP_ECO)/6_0_coupled_fast.spef,COUPLED_SETUP_MARGIN= COUPLED_HOLD_MARGIN= \
+		COUPLED_UNPAD=0 COUPLED_DB_OUT=$(PNR_TOP_ECO)/6_0_coupled.odb COUPLED_SPEF_OUT=$(PNR_TOP_ECO)/6_0_coupled.spef \
+		RUN_LOG_NAME_STEM=6_0_coupled_unpad)
+	$(PNR_TOP_ORFS) FLOW_VARIANT=eco ECO_DB=6_0_coupled.odb ECO_SPEF=$(PNR_TOP_ECO)/6_0_coupled.spef \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/rename/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(PNR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(PNR_TOP_ECO)/6_1_fill.sdc $(PNR_TOP_ECO)/6_final.sdc
 
 pnr-top: pnr-top-eco
+
+# the ends below a margin under coupling as the repairs on the routed top see them, one corner a session
+COUPLED_ENDS_MARGIN ?= 0
+pnr-coupled-ends:
+	$(foreach corner,fast slow,$(call pnr_coupled,$(corner),6_final.odb,,COUPLED_ENDS=$(PNR_BUILD)/rename_coupled_ends_$(corner).txt \
+		COUPLED_ENDS_MARGIN=$(COUPLED_ENDS_MARGIN)) && ) true
 
 # the spine buses' worst setup into the tiles on the placement estimate and on the routes (review row P3)
 pnr-top-bus-estimate:
