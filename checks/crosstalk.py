@@ -71,28 +71,25 @@ def extract(args, level, database):
 def session(args, scope, mode, corner, extracted):
     name = f"{scope}_{mode}_{corner}"
     tile, top = extracted["rename_tile"], extracted.get("rename")
-    lefs = [os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")] + \
-        [os.path.join(args.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     libs = libraries(args.platform, corner)
     environment = {"XT_CHECKS": " ".join(CHECKS[corner]), "XT_PATHS": str(args.paths), "XT_CLOCK": "clk",
+                   "XT_REFERENCE": args.reference, "XT_BARE": str(args.bare),
                    "XT_FIGURES": os.path.join(args.out, f"{name}.txt"), "XT_REPORT": os.path.join(args.out, f"{name}.rpt")}
     if scope == "tile":
-        environment.update(XT_NETLISTS=tile["XT_NETLIST"], XT_TOP="rename_tile", XT_SPEF=tile["XT_SPEF"],
+        environment.update(XT_DB=tile["XT_DB"], XT_NETLISTS=tile["XT_NETLIST"], XT_TOP="rename_tile", XT_SPEF=tile["XT_SPEF"],
                            XT_CLOCK_SPEF=tile["XT_CLOCK_SPEF"], XT_SDC=os.path.join(args.constraints, f"rename_tile_{mode}.sdc"))
     elif scope == "top":
-        lefs.append(os.path.join(args.tile_views, "rename_tile.lef"))
         libs.append(os.path.join(args.tile_views, f"rename_tile_{corner}.lib"))
-        environment.update(XT_NETLISTS=top["XT_NETLIST"], XT_TOP="rename", XT_SPEF=top["XT_SPEF"],
+        environment.update(XT_DB=top["XT_DB"], XT_NETLISTS=top["XT_NETLIST"], XT_TOP="rename", XT_SPEF=top["XT_SPEF"],
                            XT_CLOCK_SPEF=top["XT_CLOCK_SPEF"], XT_SDC=os.path.join(args.constraints, f"rename_{mode}.sdc"))
     else:
         # linked from Verilog and Liberty alone, so that the tiles stay instances and each takes the tile's
         # parasitics by its path
-        lefs = []
         environment.update(XT_NETLISTS=f"{tile['XT_NETLIST']} {top['XT_NETLIST']}", XT_TOP="rename",
                            XT_SPEF=top["XT_SPEF"], XT_CLOCK_SPEF=top["XT_CLOCK_SPEF"], XT_BLOCK="rename_tile",
                            XT_BLOCK_SPEF=tile["XT_SPEF"], XT_BLOCK_CLOCK_SPEF=tile["XT_CLOCK_SPEF"],
                            XT_SDC=os.path.join(args.constraints, f"rename_{mode}.sdc"))
-    environment.update(XT_LEFS=" ".join(lefs), XT_LIBS=" ".join(libs))
+    environment.update(XT_LIBS=" ".join(libs))
     if os.path.exists(environment["XT_FIGURES"]):
         os.remove(environment["XT_FIGURES"])
     log = os.path.join(args.out, f"{name}.log")
@@ -137,6 +134,12 @@ def parse(path):
                                 words[4].split(",") if len(words) == 5 else []))
         elif kind == "lost" and len(words) == 4:
             found[kind].append(tuple(words[1:]))
+        elif kind == "held" and len(words) == 3:
+            found[kind].append((int(words[1]), int(words[2])))
+        elif kind == "reference" and len(words) == 7:
+            found[kind].append((words[1], [number(word, where) for word in words[2:6]], words[6]))
+        elif kind == "bare" and len(words) == 6:
+            found[kind].append((words[1], number(words[2], where), number(words[3], where), words[4], words[5]))
         else:
             raise Failure(f"{where}: line not understood: {line}")
     return found
@@ -229,6 +232,29 @@ def judge(args, results):
                                     f"not {'later' if expected > 0 else 'earlier'}")
             print(f"sides: {name}: {NAMES[check]}, {start} to {end}: {', '.join(moves)}; pessimism given back "
                   f"{crpr:.1f} -> {crpr_c:.1f} ps; slack {slack:+.1f} -> {slack_c:+.1f} ps")
+        if args.reference == "held" and not found["held"]:
+            problems.append(f"{name}: the port budgets were not held as numbers")
+        for ports, references in found["held"]:
+            print(f"reference: {name}: {references} reference arrivals held, {ports} port slacks equal with the pin and with its arrival")
+        if not found["reference"]:
+            problems.append(f"{name}: no reference arrival reported")
+        for side, (plain, used_low, used_high, own), pin in found["reference"]:
+            worst = max(abs(used_low - plain), abs(used_high - plain))
+            print(f"reference: {name}: {'late' if side == 'max' else 'early'} arrival at {pin}: {plain:.1f} ps without coupling, "
+                  f"{used_low:.1f} to {used_high:.1f} ps as the coupled timing counts the budgets (its own clock under coupling {own:.1f} ps)")
+            if worst > args.reference_tolerance:
+                problems.append(f"{name}: the budgets' reference {pin} ({'late' if side == 'max' else 'early'}) moved {worst:.2f} ps under coupling")
+        for check in CHECKS[corner]:
+            bare = [item for item in found["bare"] if item[0] == check]
+            if not bare:
+                problems.append(f"{name}: no {NAMES[check]} port path was timed with no coupled net")
+            for _, plain, coupled, start, end in bare:
+                if abs(coupled - plain) > args.reference_tolerance:
+                    problems.append(f"{name}: {NAMES[check]} from {start} to {end}, with no coupled net: {coupled:+.2f} ps "
+                                    f"under coupling against {plain:+.2f} ps without")
+            if bare:
+                spread = max(abs(coupled - plain) for _, plain, coupled, _, _ in bare)
+                print(f"bare: {name}: {NAMES[check]}: {len(bare)} port paths with no coupled net (their register's clock and data without coupling, other clocks coupled), slacks within {spread:.3f} ps of the timing without coupling")
         for check, start, end in found["lost"]:
             print(f"note: {name}: the {NAMES[check]} path from {start} to {end} was not found again without coupling")
         for check, slack, start, end in found["fail"]:
@@ -298,6 +324,10 @@ def main():
     parser.add_argument("--hold-target", type=float, default=0.0)
     parser.add_argument("--paths", type=int, default=50, help="worst paths of each check whose stages are compared")
     parser.add_argument("--victims", type=int, default=10)
+    parser.add_argument("--reference", choices=("held", "moving"), default="held",
+                        help="port budgets from the reference's arrival without coupling, or from its own coupled clock")
+    parser.add_argument("--reference-tolerance", type=float, default=0.1, help="ps")
+    parser.add_argument("--bare", type=int, default=5, help="port paths of each kind and check timed with their own nets as ground")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--extract-only", action="store_true", help="stop after the extraction")
     parser.add_argument("--out", required=True)

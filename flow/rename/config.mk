@@ -120,14 +120,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
 # hold repaired once more on the detailed routes: the floor of 5 ps plus the 1.5 ps by which the repair's own
 # extraction read the worst hold above the sign-off on a candidate without this step (6.9 against 5.4 ps), rounded up
 export TOP_ROUTED_HOLD_MARGIN ?= 7
-# release 1.5: hold repaired once more on the routes under coupling, clock late and early included, to this margin
-# (tools/coupled_hold_repair.tcl); empty for none. On every path at 5 ps it added 6,219 delay cells at the top and took
-# setup under coupling from -70.2 to -95.8 ps (runs/crosstalk.rst, run E9). Leaving the inputs of the core clock's
-# budgets unpadded (COUPLED_HOLD_SKIP_FROM), whose hold and setup under coupling both hang on the budgets' reference
-# register, it still added 4,439 cells, mostly on paths that make check-crosstalk finds met, and took the top's hold
-# under coupling at FF only from -40.2 to -36.0 ps (run E14); so the top has none
-export COUPLED_HOLD_MARGIN ?=
-export COUPLED_HOLD_SKIP_FROM ?= dec_* dsp_credit wk_* rt_* fl_* scan_in*
+# repairs on the routes under coupling, one corner a session: cell sizes at the slow corner for setup, then delay
+# cells for hold at each corner, with the port budgets counted from the reference's arrival without coupling
+export COUPLED_SETUP_MARGIN ?= 5
+export COUPLED_HOLD_MARGIN ?= 2
 export COUPLED_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 
 # ECO on the routed top: hold delay cells on setup paths below 30 ps at the slow corner go to SLVT where their

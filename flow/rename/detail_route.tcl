@@ -14,8 +14,5 @@ if { [info exists ::env(TOP_ROUTED_HOLD_MARGIN)] && $::env(TOP_ROUTED_HOLD_MARGI
   source $::env(FLOW_DIR)/../tools/top_routed_repair.tcl
 }
 
-# hold repair under coupling
-source $::env(FLOW_DIR)/../tools/coupled_hold_repair.tcl
-
 # every spare cell still there after routing
 source $::env(FLOW_DIR)/spare_check.tcl

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_1_fill.odb ../base/6_1_fill.sdc
-read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+load_design $::env(ECO_DB) ../base/6_1_fill.sdc
+read_spef $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 
 # tile clock pins
