@@ -148,7 +148,7 @@ CHECKS_CROSSTALK_ARGS = --tool "laypnr -exit -no_init -threads 2" --jobs $(CHECK
 	--extract-script tools/crosstalk_extract.tcl --timing-script tools/crosstalk_timing.tcl --platform $(CHECKS_PLATFORM) \
 	--tile-views $(CHECKS_CROSSTALK_TILE) --top-layer-rc flow/rename/layer_rc.tcl
 
-.PHONY: check-crosstalk check-crosstalk-fault
+.PHONY: check-crosstalk check-crosstalk-fault check-crosstalk-reference-fault check-coupled-ends check-coupled-ends-fault
 
 check-crosstalk:
 	$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
@@ -166,6 +166,23 @@ check-crosstalk-fault:
 	@$(call checks_fault,$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
 		--top-db $(call checks_results,rename)/6_final.odb --tile-spef $(CHECKS_CROSSTALK_FAULT)/grounded.spef --scopes tile \
 		--modes func --corners slow --out $(CHECKS_CROSSTALK_FAULT)/run,crosstalk: tile_func_slow: the coupled capacitance of rename_tile reads 0.0 fF)
+
+# the earlier form, budgets from the reference's own coupled clock, must fail the reference and no-coupled-net lines
+check-crosstalk-reference-fault:
+	@$(call checks_fault,$(PYTHON) checks/crosstalk.py $(CHECKS_CROSSTALK_ARGS) --tile-db $(CHECKS_CROSSTALK_TILE)/6_final.odb \
+		--top-db $(call checks_results,rename)/6_final.odb --scopes tile --modes func --corners slow --reference moving \
+		--out $(CHECKS_BUILD)/crosstalk_reference_fault,crosstalk: tile_func_slow: the budgets)
+
+# the hold ends below 0 ps that the top's repairs under coupling see, one corner a session, against the crosstalk
+# check's at the same corner in both modes
+check-coupled-ends:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr-coupled-ends COUPLED_ENDS_MARGIN=0
+	$(PYTHON) checks/coupled_ends.py --stage fast $(PNR_BUILD)/rename_coupled_ends_fast.txt \
+		--stage slow $(PNR_BUILD)/rename_coupled_ends_slow.txt --crosstalk $(CHECKS_BUILD)/crosstalk
+
+check-coupled-ends-fault:
+	@$(call checks_fault,$(PYTHON) checks/coupled_ends.py --stage fast tests/cases/coupled_ends/repairs_extra_end.txt \
+		--crosstalk tests/cases/coupled_ends,coupled ends: fast:)
 
 # two tops whose core resets are released one cycle apart, each output of the later one compared with the earlier
 # one's a cycle before
