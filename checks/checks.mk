@@ -24,8 +24,8 @@ CHECKS_TOP_SYNTH ?= build/rename/synth/rename.v
 CHECKS_TOP_FINAL = build/pnr/rename/results/asap7/rename/$(CHECKS_TOP_VARIANT)/6_final.def
 
 CHECKS_TARGETS = check-vt check-utilization check-channels check-layers check-clock-tree check-ir
-CHECKS_ALL = check-scan check-reset-x check-reset-release check-flat-timing check-crosstalk $(CHECKS_TARGETS)
-CHECKS_FAULTS = check-scan-fault check-reset-x-fault check-reset-release-fault check-flat-timing-fault check-crosstalk-fault check-scan-spare-fault check-flat-timing-spare-fault \
+CHECKS_ALL = check-scan check-reset-x check-reset-release check-flat-timing check-crosstalk check-coupled-ends $(CHECKS_TARGETS)
+CHECKS_FAULTS = check-scan-fault check-reset-x-fault check-reset-release-fault check-flat-timing-fault check-crosstalk-fault check-crosstalk-reference-fault check-coupled-ends-fault check-scan-spare-fault check-flat-timing-spare-fault \
 	check-vt-fault check-utilization-fault check-channels-fault check-layers-fault check-clock-tree-fault check-ir-fault \
 	check-views-sdc-fault ir-maps-fault repair-classes-fault
 
