@@ -25,32 +25,6 @@ rename,synth_cells,22957
 rename,throughput_gops,7.20072
 rename,timed_endpoints,35134
 rename,wire_length_um,494897
-rename_error_stop,bench_envelope_all_flags_ops_per_cycle,3.2
-rename_error_stop,bench_envelope_all_flags_short_ops_per_cycle,5.633
-rename_error_stop,bench_envelope_flags3_ops_per_cycle,8
-rename_error_stop,bench_envelope_flags4_ops_per_cycle,6
-rename_error_stop,bench_envelope_integer_late_ops_per_cycle,7.267
-rename_error_stop,bench_envelope_integer_ops_per_cycle,8
-rename_error_stop,bench_envelope_vector_ops_per_cycle,8
-rename_error_stop,bench_max_latency_cycles,4
-rename_error_stop,bench_ops_per_cycle,8
-rename_error_stop,bench_steady_end_ns,2365.3
-rename_error_stop,bench_steady_start_ns,143.3
-rename_error_stop,bench_wakeup_tags_per_cycle,11
-rename_error_stop,cell_area_um2,4934.57
-rename_error_stop,core_area_um2,14020.4
-rename_error_stop,die_area_um2,49900.6
-rename_error_stop,excepted_endpoints,116
-rename_error_stop,exceptions,12
-rename_error_stop,hold_slack_ns,0.008327
-rename_error_stop,max_delays_ns,1.111
-rename_error_stop,period_ns,1.111
-rename_error_stop,power_mw,51.9628
-rename_error_stop,setup_slack_ns,0.033617
-rename_error_stop,synth_cells,22957
-rename_error_stop,throughput_gops,7.20072
-rename_error_stop,timed_endpoints,35134
-rename_error_stop,wire_length_um,489674
 rename_free_readout,bench_envelope_all_flags_ops_per_cycle,3.2
 rename_free_readout,bench_envelope_all_flags_short_ops_per_cycle,5.633
 rename_free_readout,bench_envelope_flags3_ops_per_cycle,8
