@@ -90,18 +90,25 @@ proc upsize_paths { margin } {
       if { [string match ICG* $master] || ![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind size fast vt] } {
         continue
       }
+      # the smallest that meets the margin, else the one that gains most
       set area [get_property [get_lib_cells -of_objects $cell] area]
-      set best $master
+      set sizes {}
       foreach candidate [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
-        set name [get_name $candidate]
-        if { [get_property $candidate area] <= $area || [get_property $candidate dont_use] } {
-          continue
+        if { [get_property $candidate area] > $area && ![get_property $candidate dont_use] } {
+          lappend sizes [list [get_property $candidate area] [get_name $candidate]]
         }
+      }
+      set best $master
+      foreach size [lsort -real -index 0 $sizes] {
+        set name [lindex $size 1]
         replace_cell $cell $name
         set after [get_property $end slack_max]
         if { $after > $slack + 0.5 } {
           set slack $after
           set best $name
+        }
+        if { $slack >= $margin } {
+          break
         }
       }
       replace_cell $cell $best
@@ -129,12 +136,17 @@ proc pin_room { pin paths keep } {
   return $room
 }
 
-proc pad_hold_ends { margin paths keep factor cells } {
+proc pad_hold_ends { margin paths keep factor cells most } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set padded 0
   set left 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+                      -sort_by_slack] {
+    if { $padded >= $most } {
+      incr left
+      continue
+    }
     set name [get_full_name [$path_end pin]]
     set end [get_ports -quiet $name]
     if { ![llength $end] } {
@@ -191,7 +203,7 @@ proc pad_hold_ends { margin paths keep factor cells } {
     incr padded $done
     incr left [expr { 1 - $done }]
   }
-  utl::info FLW 976 "hold under coupling: $padded ends padded, $left left for the setup that they need"
+  utl::info FLW 976 "hold under coupling: $padded ends padded, $left left for the setup that they need or over the count"
 }
 
 source [file join [file dirname [info script]] coupled_reference.tcl]
@@ -223,6 +235,7 @@ utl::info FLW 983 "coupled hold before the stage at $::env(COUPLED_CORNER): [lin
 remove_fillers
 set before [llength [$block getInsts]]
 global_route -start_incremental
+
 # delay cells of another corner's session taken out of the setup paths below the margin here
 if { [info exists ::env(COUPLED_UNPAD)] && $::env(COUPLED_UNPAD) ne "" } {
   set padding {}
@@ -240,6 +253,7 @@ if { [info exists ::env(COUPLED_UNPAD)] && $::env(COUPLED_UNPAD) ne "" } {
   }
   utl::info FLW 975 "[dict size $padding] delay cells taken out of setup paths below $::env(COUPLED_UNPAD) ps"
 }
+
 if { [info exists ::env(COUPLED_SETUP_MARGIN)] && $::env(COUPLED_SETUP_MARGIN) ne "" } {
   utl::info FLW 977 "coupled setup stage: [upsize_paths $::env(COUPLED_SETUP_MARGIN)] cells made larger"
 }
@@ -272,7 +286,7 @@ if { [info exists ::env(COUPLED_HOLD_MARGIN)] && $::env(COUPLED_HOLD_MARGIN) ne 
     }
     close $channel
     pad_hold_ends $::env(COUPLED_HOLD_MARGIN) $paths $::env(COUPLED_SETUP_KEEP) $::env(COUPLED_SETUP_FACTOR) \
-      [lmap cell $freed { get_name $cell }]
+      [lmap cell $freed { get_name $cell }] $::env(COUPLED_HOLD_MOST)
   } else {
     repair_timing -hold -hold_margin $::env(COUPLED_HOLD_MARGIN) -verbose
   }

@@ -117,6 +117,9 @@ pnr_coupled = $(PNR_TOP_ORFS) FLOW_VARIANT=eco CORNERS=$(1) COUPLED_CORNER=$(1) 
 # factor times what it gives at the fast one
 COUPLED_SETUP_KEEP ?= 200
 COUPLED_SETUP_FACTOR ?= 2.5
+# delay cells at the fast corner at most, worst ends first: each costs about 0.2 uW at the peak workload, and the
+# top's own power has no more room
+COUPLED_HOLD_MOST ?= 200
 
 pnr-top-eco: pnr-top-final
 	mkdir -p $(PNR_TOP_ECO) $(PNR_BUILD)/rename/logs/asap7/rename/eco $(PNR_BUILD)/rename/reports/asap7/rename/eco
@@ -126,7 +129,7 @@ pnr-top-eco: pnr-top-final
 		COUPLED_ENDS_MARGIN=$(COUPLED_SETUP_KEEP))
 	$(call pnr_coupled,fast,6_0_coupled_slow.odb,$(PNR_TOP_ECO)/6_0_coupled_slow.spef,COUPLED_SETUP_MARGIN= \
 		COUPLED_SETUP_PATHS=$(PNR_TOP_ECO)/6_0_coupled_setup.txt COUPLED_SETUP_KEEP=$(COUPLED_SETUP_KEEP) \
-		COUPLED_SETUP_FACTOR=$(COUPLED_SETUP_FACTOR))
+		COUPLED_SETUP_FACTOR=$(COUPLED_SETUP_FACTOR) COUPLED_HOLD_MOST=$(COUPLED_HOLD_MOST))
 	$(call pnr_coupled,slow,6_0_coupled_fast.odb,$(PNR_TOP_ECO)/6_0_coupled_fast.spef,COUPLED_SETUP_MARGIN= COUPLED_HOLD_MARGIN= \
 		COUPLED_UNPAD=0 COUPLED_DB_OUT=$(PNR_TOP_ECO)/6_0_coupled.odb COUPLED_SPEF_OUT=$(PNR_TOP_ECO)/6_0_coupled.spef \
 		RUN_LOG_NAME_STEM=6_0_coupled_unpad)
