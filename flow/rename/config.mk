@@ -122,8 +122,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rename/detail_route.tcl
 export TOP_ROUTED_HOLD_MARGIN ?= 7
 # repairs on the routes under coupling, one corner a session: cell sizes at the slow corner for setup, then delay
 # cells for hold at each corner, with the port budgets counted from the reference's arrival without coupling
-export COUPLED_SETUP_MARGIN ?= 5
-export COUPLED_HOLD_MARGIN ?= 2
+export COUPLED_SETUP_MARGIN ?= 0
+export COUPLED_HOLD_MARGIN ?= 0
 export COUPLED_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 
 # ECO on the routed top: hold delay cells on setup paths below 30 ps at the slow corner go to SLVT where their
