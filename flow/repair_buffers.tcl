@@ -9,7 +9,7 @@
 read_db $::env(BUFFERS_DB)
 set block [ord::get_db_block]
 set names_only [expr { [info exists ::env(BUFFERS_NAMES_ONLY)] && $::env(BUFFERS_NAMES_ONLY) eq "1" }]
-set repair_pattern {^(hold|rebuffer|split|wire|max_cap|max_length|load_slew|gate_clone)[0-9]}
+set repair_pattern {^(hold|coupled_hold|rebuffer|split|wire|max_cap|max_length|load_slew|gate_clone)[0-9]}
 
 proc is_repair { inst } {
   return [regexp $::repair_pattern [$inst getName]]

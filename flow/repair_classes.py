@@ -28,6 +28,7 @@ STEPS = {
     "route_hold": "hold repair on the detailed routes",
     "route_setup": "setup repair on the detailed routes",
     "route_design": "slew and capacitance repair on the detailed routes",
+    "coupled": "hold delay cells of the repairs under coupling on the routed top",
     "eco": "the clock ECO on the routed top",
 }
 
@@ -200,7 +201,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--final", required=True, help="repair_buffers.tcl table of the final database")
     parser.add_argument("--stage", action="append", default=[], metavar="STEP=NAMES",
-                        help="name list of a stage's database, earliest first; STEP is place, cts, grt, route or eco")
+                        help="name list of a stage's database, earliest first; STEP is place, cts, grt, route, coupled or eco")
     parser.add_argument("--power", help="the sign-off power check's table of instances")
     parser.add_argument("--csv", help="write the class table here")
     parser.add_argument("--rules", action="store_true", help="print the class rules")
@@ -210,8 +211,8 @@ def main():
         stages = []
         for item in args.stage:
             step, _, path = item.partition("=")
-            if step not in ("place", "cts", "grt", "route", "eco") or not path:
-                raise ClassError(f"--stage {item!r}: STEP=NAMES with STEP place, cts, grt, route or eco")
+            if step not in ("place", "cts", "grt", "route", "coupled", "eco") or not path:
+                raise ClassError(f"--stage {item!r}: STEP=NAMES with STEP place, cts, grt, route, coupled or eco")
             stages.append((step, read_names(path)))
         if not stages:
             raise ClassError("no --stage given")
