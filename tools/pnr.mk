@@ -221,7 +221,7 @@ pnr_count = COUNT_DB=$(2)/6_final.odb COUNT_OUT=$(PNR_BUILD)/$(1)_cells.csv \
 BUFFER_CLASSES ?= $(PNR_BUILD)/rename_buffers
 BUFFER_POWER ?= $(PNR_ROOT)/build/signoff/rename/power/instances.tsv
 BUFFER_STAGES = place:base/3_3_place_gp place:base/3_4_place_resized cts:base/4_1_cts grt:base/5_1_grt \
-	route:base/5_route eco:eco/6_final
+	route:base/5_route coupled:eco/6_0_coupled eco:eco/6_final
 buffer_dump = BUFFERS_DB=$(PNR_TOP_RESULTS)/../$(1).odb BUFFERS_OUT=$(BUFFER_CLASSES)/$(2) $(3) \
 	$(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/repair_buffers.tcl >> $(BUFFER_CLASSES)/dump.log 2>&1 \
 	|| { tail -5 $(BUFFER_CLASSES)/dump.log; exit 1; }
