@@ -432,3 +432,55 @@ run record runs/crosstalk.rst, which names each run, and from the release 1.5 bu
      - The review read the 1.4 section's "Release 1.3" column (flat +28.7 ps) as the 1.4 figure.
      - None.
      - The 1.5 targets table gives the 1.4 figure, +29.3 ps.
+
+Release 1.6: timing under coupling, second round
+------------------------------------------------
+
+The release 1.6 section of the plan (the budgets' reference under coupling, the top's repairs under coupling and
+the check, the hand-off constraints) was reviewed from the requirements and the plan, and raised rows C1 to C6. The
+figures come from the run record of timing under coupling (section Release 1.6, runs E16 to E20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - serious
+     - One number for the reference in setup and hold fails the 0.1 ps comparison by construction, or reads port hold about 54 ps better than the sign-off; a port path with no coupled net would read better under coupling than without.
+     - The reference takes its arrival without coupling for each check type and corner, and the check also compares a port path with no coupled net in both timings.
+     - ``make check-crosstalk``: every port delay with a reference pin is written as the delay plus the pin's late or early arrival without coupling, as the timer counts it; each session first checks every port's worst slack equal both ways (to 0.01 ps; the timer gives no reconvergence credit to a reference pin, nor does the sign-off), prints the reference's arrival in both timings and fails where it moves by more than 0.1 ps, and times ten port paths of each kind and check with only their own register's clock and data uncoupled (within 0.001 ps on every session). ``make check-crosstalk-reference-fault``: with the reference left to move the check fails on both tests (34.4 and 33.9 ps, 5.0 ps).
+   * - C2
+     - serious
+     - Cutting the tile's 40 ps setup margin in the belief that the clock's share at the wakeup and broadcast pins goes with the reference reopens the tile's setup misses.
+     - The margin comes down by no more than the reference's move; the rest is fixed inside the tile.
+     - With the reference held the tile meets setup under coupling on the main line (+1.9 ps, was -77.4 ps); the reference moved 33.9 ps late and 34.4 ps early. The tile built without the margin (run E15) misses by -3.2 ps, so the margin stays at 40 ps and no budget moves between the levels.
+   * - C3
+     - serious
+     - The repairs leave ``scan_en`` free while the check sets each mode apart, so "the same ends" cannot be met as defined and invites tying ``scan_en`` low.
+     - The repairs' ends at each corner are compared with the union of the check's two modes at that corner and margin; ``scan_en`` stays free.
+     - ``make check-coupled-ends`` on one routed top at 0 ps: first 942 against 110 ends at FF. Causes removed: the moving reference, the check's sessions linked from netlists where the repairs time the database (the tool's model reads the layout there), an extraction after the libraries were read, and ``scan_en``'s own paths. Then 444 and 444 ends at FF and 9 and 9 at SS, worst slacks equal to 0.001 ps (E13); 230 and 0 ends on the main line (E26, -7.833 ps on both). Its fault case adds an end.
+   * - C4
+     - serious
+     - One reference number per mode makes one corner optimistic; a freely picked register differs from the sign-off's reference by up to the skew.
+     - The views count from a non-spare register within 1 ps of the reference at SS and FF, or from numbers by mode, corner, early and late; the views timed with them give the sign-off's worst slack of each port group within 1 ps.
+     - Numbers, one constraint file for each mode and corner (no register in the tile's functional mode is within 1 ps at both corners). ``make check-views-timing`` times the views' netlists and parasitics with them, in both modes at SS and FF, against the constraints with the helper in one-corner sessions: 88 port groups on each level, all within 0.001 ps. Its fault case moves the reference by about 3 ps.
+   * - C5
+     - minor
+     - The targets table gave hold without coupling at FF only, one figure for two, and counts with no margin or mode.
+     - Hold at FF and SS, both figures, each count with its margin and mode.
+     - The README's targets table and the run record give hold without coupling at FF and SS, the reference's move for setup and for hold, and failing ends by mode, corner and margin.
+   * - C6
+     - minor
+     - An RTL simulation shows only the cycle in which a reset release is taken, so it cannot show a removal miss harmless.
+     - The exception rests on the synchronizer's structure, covers its own asynchronous pins alone and keeps its output timed; a testbench of its own checks a release taken in two adjacent cycles.
+     - ``constraints/rename_shift.sdc``: removal from ``rst_n`` at the two set pins is checked against the edge before (a hold multicycle of 1, with its reason; a false hold path there left a clocked port without a hold check, which the sign-off refuses). Recovery and every path from the synchronizer's output are unchanged. ``make check-reset-release`` (``tb/reset_release_tb.sv``): two tops, the second's inputs one clock later, 746 cycles compared with each output equal one cycle apart; its fault case compares two cycles apart and fails.
+
+The review found the plan's main change sound: at the block's ports the reference stands for the chip's clock at the
+neighbour, whose wiring neither level holds. In the tile's own check the neighbour is the top, whose clock branch to
+the tile is in the top's extraction, so there the held reference drops a real move; flat timing under coupling sees
+those paths whole and stays a target of its own.

@@ -54,6 +54,11 @@ Level           Mode  Clock        SS, early/late  FF, early/late
 ``rename_tile`` shift ``clk``      127.82 / 153.62 74.13 / 87.90
 =============== ===== ============ =============== ===============
 
+The budgets are timed under coupling too (implementation plan, section Signal integrity), counted from these
+arrivals as the timing without coupling gives them. The coupling of the chip's own clock wiring between this block and
+its neighbours, which neither this block's extraction nor the neighbour's holds, belongs to the chip's clock budget
+between blocks, not to these port budgets.
+
 Clock
 -----
 

@@ -223,16 +223,28 @@ of ``hold``)                      inverter ``u_hold_sync._05_``, which feeds ``d
 
 Only the changed nets are routed: the ``hold`` net, the three error nets, the used cluster's tie net and the three new nets. The router makes way for a new wire by moving wires that it has loaded, so the routing runs in a session of its own read from the connected design's DEF, in which every other net is held as a special net with its wires and vias as special shapes. The new wiring is then put into the connected design's DEF, which becomes the variant's database ahead of the flow's final report and GDS. Every instance, fill cell and place, the clock tree, the tile and every pin stay as in release 1.3, and M8, M9, V7 and V8 carry power alone as before. The longest new wire, from ``err_retire`` at the spine's east end, runs 84 um on M4 and M5 and leaves more than 500 ps of slack at the slow corner, so no spare buffer repeats it.
 
-Signal integrity (release 1.5)
-------------------------------
+Signal integrity
+----------------
 
 Release 1.5 times both levels under the layout tool's coupling model, in which a neighbour that switches puts a late
-edge off and hastens an early one (``make check-crosstalk``, run record runs/crosstalk.rst). The model moves data
+edge off and hastens an early one (``make check-crosstalk``, the run record of timing under coupling). The model moves data
 edges only. Fitted on the baseline tile, it acts on data as if every coupling counted 2.6 to 2.9 times on the late
 side and 0.15 to 0.2 times on the early side: the model's worst setup at SS, -161.3 ps, lies between the plain timing
 with couplings doubled (-74.8 ps) and tripled (-206.8 ps), and its worst hold at SS, +15.8 ps, between the couplings
 halved (+23.6 ps) and left out (+11.2 ps); at FF the same. The check times the clock nets' couplings at twice their
 value late and not at all early, a little below that strength.
+
+A port budget counts from the chip's clock at the neighbour, which the reference register stands in for. Its wires lie
+in this level, but their couplings are not the neighbour's, and neither level's extraction holds the neighbour's
+clock wiring. Under coupling every budget therefore counts from the reference's arrival as the timing without
+coupling gives it, late for an input's setup and an output's hold and early for the other two, at each corner, while
+every register inside the level keeps its coupled clock: the register that captures an input, the one that launches
+an output and both ends of every path between registers. The timer gives no credit for a clock path shared by a
+reference pin and a register, with or without coupling, so none is given back. In the tile's own timing the
+neighbour is the top, whose clock branch to the tile the top's extraction holds; there the held reference drops a
+real move, and flat timing under coupling, where the tile's pins are no ports, stays a target of its own. With the
+reference held the tile meets its budgets under coupling (setup +1.9 ps at SS), so no budget moves between the
+levels, and flat timing under coupling (setup +3.0 ps at SS) confirms the split as it stands.
 
 Coupled capacitance is most of the wire's: 87% in the tile, 70% at the top, 62 to 68% on the spine buses' nets into
 the tiles and 69% on the clock nets. Each clock net's coupling is spread over 130 to 300 neighbours of 0.05 to 0.25 fF,
@@ -281,8 +293,14 @@ every data net                    repair under the coupling model (``COUPLING_AI
                                   pins (101 shorts left on run E2)
 hold paths that coupling speeds   in the tile, a hold repair of its own on the routes under coupling, the clock's
 up                                share included (``COUPLED_HOLD_MARGIN=5``, ``tools/coupled_hold_repair.tcl``); at
-                                  the top none, since there it added 6,219 delay cells and cost setup (run E9), and
-                                  4,439 with the input ports left out for 4.2 ps of hold (run E14)
+                                  the top, sessions of one corner each on the routed top ahead of the ECO
+                                  (``tools/coupled_repair.tcl``): at FF one delay cell per hold end below 0 ps where
+                                  the setup paths at SS through its pin leave 2.5 times its delay, at most 200, worst
+                                  first, since each costs 0.2 uW and the top's power has no more room; at SS the
+                                  cells on setup paths below 0 ps taken out again (run E26: 179 cells)
+setup paths at the top, after     at SS, the smallest larger cell of the same kind and threshold that meets 0 ps on the
+routing                           three slowest stages of each path under coupling (``COUPLED_SETUP_MARGIN``, run
+                                  E26: 161 cells)
 setup paths                       every setup repair keeps 40 ps under the model for the clock's share, which the
                                   model leaves out (``SETUP_SLACK_MARGIN=40``, run E8)
 scan links at the top             chains reordered once the tree is built, so that a link joins flops of one leaf

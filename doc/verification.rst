@@ -100,7 +100,7 @@ Release 1.5 folds the release 1.4 patches into ``rtl/``, ``model/`` and ``tb/``.
 
 ``make check-reset-release`` runs ``tb/reset_release_tb.sv``, which holds two instances of the top. The core reset of instance B is released one cycle after that of instance A, so that B's reset synchronizer takes the release one clock edge later, and every other input of B, ``apb_pclk`` included, is that of A one ``clk`` period later. The stimulus is ordinary traffic: groups from decode, wakeups and retires of the groups that A presents, credits, two flushes, and APB accesses to CTRL, STATUS, FREE, the maps and an unnamed address. Between clock edges every output of B must equal that of A one cycle earlier, in every cycle of the run, of which 700 follow the release. The run also fails unless A presents at least 300 groups, its outputs change in at least 300 cycles and eight APB accesses complete, so that the comparison is not vacuous. It passed with 444 groups, outputs that changed in 530 cycles and 12 accesses, and it passes in Verilator as well. It shows that a release which the synchronizer takes one edge late moves the whole unit by one cycle and changes nothing else, which is the reason given for the removal exception at the synchronizer's set pins in the shift-mode constraints. ``make check-reset-release-fault`` compares the same run at a distance of two cycles, and it fails at the first change of ``dec_ready`` after the release.
 
-``make check-crosstalk`` times both routed levels and the flat block under the layout tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It fails below its targets, on a level whose coupled capacitance reads zero, where no slack moves between the timing without and with coupling, where a side of the worst register path moves against the direction that the analysis asks, and where the flat session lacks any level's capacitance. ``make check-crosstalk-fault`` times the tile on a copy of its extraction whose couplings are all written as ground (``tests/cases/spef_grounded.py``), and the check fails on the tile's zero coupled capacitance. ``make level-coupling`` measures the coupling between the levels that neither extraction sees; it is a report, not a check.
+``make check-crosstalk`` times both routed levels and the flat block under the layout tool's coupling model (implementation plan, section Signal integrity; runs/crosstalk.rst). It fails below its targets, on a level whose coupled capacitance reads zero, where no slack moves between the timing without and with coupling, where a side of the worst register path moves against the direction that the analysis asks, and where the flat session lacks any level's capacitance. ``make check-crosstalk-fault`` times the tile on a copy of its extraction whose couplings are all written as ground (``tests/cases/spef_grounded.py``), and the check fails on the tile's zero coupled capacitance. Every port budget counts from the reference's arrival without coupling: the check writes each budget as a number, fails unless every port's worst slack is the same with the pin and with the number, prints the reference's arrival in both timings and fails where it moves by more than 0.1 ps, and fails where a port path with no coupled net (its own register's clock and its data read without coupling, every other clock coupled) changes slack by more than 0.1 ps. ``make check-crosstalk-reference-fault`` leaves the reference to move with its own clock wires, and the check fails on both. ``make check-coupled-ends`` lists the hold ends below 0 ps that the top's repairs under coupling see, one corner a session, and fails unless they are the check's ends at the same corner, functional and shift mode together, with every common end's slack within 0.5 ps; its fault case adds one end. ``make level-coupling`` measures the coupling between the levels that neither extraction sees; it is a report, not a check.
 
 From commit 640d71c the top's scan chains are reordered once the clock tree is built (``SCAN_LEAF_ORDER``,
 ``flow/scan_leaf_order.tcl``): each chain keeps its flops, ports, length and last flop, and only the order inside
