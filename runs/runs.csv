@@ -104,3 +104,16 @@ views15_640d71c,2026-12-21,640d71c,both,make views,,,,,,,make views THREADS=4 on
 ci_27df9a6,2026-12-21,27df9a6,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci exit 0 after 393 s
 xt_e15_tile,2026-12-21,7028613+,rename_tile,detailed route,-91.5,,-21.5,0,0,,tile without its setup margin (SETUP_SLACK_MARGIN=0): power 4.829 mW (main line 4.868); coupled setup -91.5 (main -77.4) plain +25.9; coupled hold FF +3.0 SS -21.5; the margin is not what costs the power; kept at 40
 ci_7028613,2026-12-21,7028613,both,CI,,,,,,,.ci/run on a fresh clone with an empty HOME and PATH /usr/local/bin:/usr/bin:/bin after patch and rsync left its package list: make ci exit 0 after 282 s
+xt_e16_top,2026-12-21,ba3d2e3,both,crosstalk check,-37.8,,-13.7,,,,the 1.5 layout (E13) timed with the port budgets held at the reference's arrival without coupling; netlist sessions: setup tile +5.7 top -23.7 flat -28.2 hold FF +11.5/-6.7/-8.7 SS +27.9/+3.5/+3.3; database sessions (kept): tile +1.9 top -37.8 (166) hold top FF -13.7 (444) SS -10.0 (9)
+xt_e16_ends,2026-12-21,4ee9380,rename,coupled ends,,,-13.709,,,,the repairs' timing against the check on E13 at 0 ps: 942 against 110 hold ends at FF before the reference held and the database and extraction aligned; then 444 and 444 at FF and 9 and 9 at SS with worst slacks equal
+xt_e17_top,2026-12-21,ba3d2e3+,rename,repairs under coupling,-37.0,,-11.4,,0,,the tool's setup repair (sizes) at SS and hold repair at each corner on the routed top: the setup repair changed no cell; with ends under 60 ps of SS setup left out and no resizing hold at FF -11.4 (261 ends); not kept
+xt_e18_top,2026-12-21,ba3d2e3+,rename,repairs under coupling,-20.4,,-13.7,,0,,at SS only: larger cells on the three slowest stages of each setup path below 5 ps (218) and the tool's hold repair; flat setup +16.0; hold at FF unchanged
+xt_e19_top,2026-12-21,4917aa8,rename,repairs under coupling,-20.9,,-8.3,,0,,E18 then a delay cell per hold end at FF within the SS setup room (651) and those on failing SS setup paths taken out (166): hold FF -8.3 (29) SS -10.7 (1) shift FF -1.2; flat setup +18.9 hold FF -4.0; the top's own power 18.883 mW
+xt_e19_signoff,2026-12-21,4917aa8,rename,sign-off,93.1,,10.4,,0,,signoff run of the top on E19 in a worktree: every check passes but levels (no tile run in that folder) and record (new figures); setup +93.1 hold +10.4 ps; the top's own power 18.883 mW
+xt_e20_top,2026-12-21,4917aa8+,rename,repairs under coupling,-20.9,,-9.5,,0,,E19 with the launching registers among the cells made larger: no gain on the worst path and more hold ends left; not kept
+xt_e21_top,2026-12-21,4917aa8+,rename,repairs under coupling,-20.8,,-8.7,,0,,the smallest larger cell that meets the margin: the top's own power 18.747 mW
+xt_e22_top,2026-12-21,4917aa8+,rename,repairs under coupling,-20.8,,-7.3,,0,,margins 2 ps (setup) and 1 ps (hold): 18.727 mW
+xt_e23_top,2026-12-21,4917aa8+,rename,repairs under coupling,-20.8,,-7.3,,0,,margins 0 and 0 ps: hold SS +5.5 FF -7.3 (23) shift FF -0.2; flat setup +2.5 hold FF -2.3; 18.722 mW
+xt_e24_top,2026-12-22,4917aa8+,rename,repairs under coupling,-20.8,,-7.3,,0,,E23 with the tool's power recovery under coupling at SS ahead of the unpadding: no cell changed; not kept
+xt_e25_top,2026-12-22,4917aa8+,rename,repairs under coupling,-20.9,,-8.3,,0,,the whole top rebuilt with the flow's power recovery down to 25 ps of setup (40): 18.721 mW; not kept
+xt_e26_top,2026-12-22,2af825a,rename,repairs under coupling,-21.5,,-7.8,,0,,E23 with at most 200 delay cells at FF worst first: 18.696 mW; hold FF -7.8 (230) SS +5.3 shift FF -3.5 (42); flat setup +3.0 hold FF -3.4 (27); 10268 repair buffers; the main line
