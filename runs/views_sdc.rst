@@ -142,3 +142,27 @@ Views of the release
    PASS standalone SDC: 14 worst paths alike, no warning
 
 The flow's own written constraints (``6_final.sdc``), which that run still copied as ``LEVEL.sdc``, are no longer handed over since commit 0f5cfd5.
+
+Release 1.6: one file for each mode and corner
+----------------------------------------------
+
+The files above count from one reference pin for both corners, and in the top's shift mode that pin was a spare
+flop's clock pin (``spare_r1c03_SDFHx1_1``), which a later ECO may use. From release 1.6 on, ``make views-sdc``
+times one corner a session, as the sign-off does, and writes ``<level>_<mode>_<slow|fast>.sdc`` with the
+reference's early and late arrival at that corner as numbers (``core_early``, ``core_late``, and ``apb_`` likewise),
+so that no register is named (integration notes, section Timing budgets). Form (a), a functional register within
+1 ps of the reference at both corners, was looked for first: for the tile's functional mode no register is within
+1 ps at SS and FF together (the nearest 1.10 ps).
+
+``make check-views-timing`` times the views' netlists and parasitics (release 1.5 files) with the eight files, one
+corner a session, and compares the worst slack of each port group (by interface prefix, inputs and outputs apart,
+setup and hold apart) with the project's constraints through the helper in a session of the same corner: 88 groups
+on each level, every difference within 0.001 ps; the top's ``rst_n`` hold in functional mode has no path by the
+constraints' false path and is allowed none. ``make check-views-timing-fault`` gives the tile's functional SS file
+the arrivals of a register about 3 ps later, and the check fails on it (``func slow setup in wk_: slacks differ by
+-3.061 ps``). ``make check-views-sdc`` passes on all eight files.
+
+The check times in OpenSTA with the helper on the views' parasitics; the sign-off itself times in its own session
+with its own extraction, where the helper picks other registers (at SS ``u_int_free_list.g_bank[2].g_row[15]
+.stored_tag[6]`` at the top and ``u_map.g_entry[5].stored_tag[7]`` in the tile), so the handed-over numbers are
+those of the views, not the sign-off's own.
