@@ -1,19 +1,6 @@
 #!/usr/bin/env python3
-"""Timing under coupling of the routed levels (make check-crosstalk).
-
-Each routed level is extracted with its couplings kept by pairs of nets, and then timed in sessions of one scope
-(the tile with its own constraints, the top with the tiles' timing views, both levels flat), one mode and one
-corner: setup and hold at the slow corner, hold at the fast one. Each session times first with coupling
-capacitance as ground and then under coupling, and writes lines that this script judges:
-
-- the worst slack of each check must reach its target under coupling;
-- each level's coupled capacitance must be above zero, and some slack must move between the two timings;
-- on the worst path between registers of each check the sides must move as the analysis asks: for setup the
-  launching clock and the data later and the capturing clock earlier, for hold the reverse.
-
-It prints the worst slack of each check with and without coupling, the sides, the worst victims with their
-coupled capacitance, delay change and main aggressors, and the failing ends by class.
-"""
+"""Timing of the routed levels and the flat block under the layout tool's coupling model, with and without
+coupling, in sessions of one scope, mode and corner (make check-crosstalk)."""
 
 import argparse
 import collections
