@@ -1,14 +1,5 @@
-# release 1.5: hold repair on the detailed routes under coupling, the stage of its own that pads the paths which
-# coupling speeds up at their capture end (implementation plan, section Signal integrity). The routes are extracted
-# with every coupling kept, as make check-crosstalk does; the clock nets' couplings are read twice, late at twice their
-# value and early not at all, and the data take the coupling model (set_signoff_aim with its coupling terms alone), so
-# that the repair sees the capturing clock late and the data and launching clock early. The new delay cells are
-# placed and routed incrementally. Sourced after the detailed route, before fill; the aim stays set, as the flow
-# keeps it in the database.
-# COUPLED_HOLD_MARGIN: hold slack to aim for under coupling, in the constraints' unit; empty for no stage
-# COUPLED_HOLD_CELLS: delay cells that this repair alone may use
-# COUPLED_HOLD_SKIP_FROM: input ports whose paths this stage leaves unpadded (hold from them is out of the stage's view
-# while it runs, and timed again after it); empty for none
+# the clock nets' couplings read late at twice and early at none, the data under the aim, as the crosstalk check
+# times them; the aim stays set, as the flow keeps it in the database
 if { ![info exists ::env(COUPLED_HOLD_MARGIN)] || $::env(COUPLED_HOLD_MARGIN) eq "" } {
   return
 }
