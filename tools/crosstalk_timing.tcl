@@ -193,7 +193,8 @@ dict for {key value} $budgets {
   dict set plain_reference "$pin $side" [reference_arrival $pin $side [lindex $key 1]]
 }
 
-# budgets as numbers, unless the reference is left to move with its own clock wires
+# budgets as numbers from the reference's arrival without coupling, since a budget stands for the neighbour's clock,
+# whose coupling belongs to the chip's clock budget between blocks; the earlier form leaves them on the pin
 set held [expr { ![info exists ::env(XT_REFERENCE)] || $::env(XT_REFERENCE) ne "moving" }]
 if { $held } {
   set before [port_slacks $checks]
