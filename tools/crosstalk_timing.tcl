@@ -403,10 +403,15 @@ foreach item $picked {
     if { ![llength [get_pins -quiet $pin]] } {
       continue
     }
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $pin]]]/CLK]
-    if { [llength $clock_pin] } {
-      foreach net [clock_nets $clock_pin] {
-        dict set own_clock $net 1
+    # a register's clock pin, or a tile's
+    set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    foreach name {CLK clk} {
+      set clock_pin [get_pins -quiet $cell/$name]
+      if { [llength $clock_pin] } {
+        foreach net [clock_nets $clock_pin] {
+          dict set own_clock $net 1
+        }
+        break
       }
     }
   }
