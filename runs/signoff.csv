@@ -11,20 +11,21 @@ rename,bench_ops_per_cycle,8
 rename,bench_steady_end_ns,2365.3
 rename,bench_steady_start_ns,143.3
 rename,bench_wakeup_tags_per_cycle,11
-rename,cell_area_um2,5198.88
+rename,cell_area_um2,5219.99
 rename,core_area_um2,14020.4
 rename,die_area_um2,49900.6
-rename,excepted_endpoints,116
-rename,exceptions,12
+rename,excepted_endpoints,118
+rename,exceptions,13
 rename,hold_slack_ns,0.010435
 rename,max_delays_ns,1.111
+rename,multicycles,1
 rename,period_ns,1.111
-rename,power_mw,57.5834
-rename,setup_slack_ns,0.092622
+rename,power_mw,57.6385
+rename,setup_slack_ns,0.092767
 rename,synth_cells,22957
 rename,throughput_gops,7.20072
 rename,timed_endpoints,35134
-rename,wire_length_um,494897
+rename,wire_length_um,495250
 rename_free_readout,bench_envelope_all_flags_ops_per_cycle,3.2
 rename_free_readout,bench_envelope_all_flags_short_ops_per_cycle,5.633
 rename_free_readout,bench_envelope_flags3_ops_per_cycle,8
