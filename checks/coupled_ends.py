@@ -69,7 +69,7 @@ def main():
         print(f"FAIL coupled ends: {problem}")
     if problems:
         return 1
-    print("coupled ends: the repairs and the check report the same ends")
+    print("PASS coupled ends: the repairs and the check report the same ends")
     return 0
 
 
