@@ -264,3 +264,80 @@ The worst setup path at the top under coupling runs from the input port ``wk_fla
 ``u_events.wk_flags_tag_q[17]``; its budget counts from ``u_int_free_list.g_bank[5].g_row[3].stored_tag[6]``, whose
 clock comes at 351.0 ps under coupling against 216.9 ps at the capturing register (runs/crosstalk.rst, section What
 limits the port paths).
+
+Release 1.6
+-----------
+
+These lines come from the reports of ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit 2cc90cf on a fresh
+clone with an empty build folder, the release 1.6 build (release record, section Release 1.6). The tile is byte for
+byte that of release 1.5, and its worst paths, clock and electrical figures are those above. Slacks of the sign-off
+are in ns, those of the project's checks in ps.
+
+Worst paths, top
+~~~~~~~~~~~~~~~~
+
+The top is timed with the tiles' Liberty views.
+
+::
+
+   recovery/func/SS       0.78617   rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/func/SS          0.092767  dec_valid to u_ingress.credits[0]$_SDFF_PP0_/D
+   output_setup/func/SS   0.16654   u_reset.u_reset_sync.stages[1]$_DFF_PN1_/QN to dsp_dst_index[23]
+   removal/func/SS        0.056733  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/func/SS           0.030902  u_events.int_retire_count[3]$_SDFF_PP0_/QN to u_int_free_list.g_bank[2].g_row[0].stored_tag[5]$_SDFF_PP1_/SI
+   output_hold/func/SS    0.11806   u_ingress.g_lane[0].u_lane_register.q[28]$_DFF_P_/QN to scan_out[25]
+   recovery/func/FF       0.95613   rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/func/FF          0.30868   rt_valid[0] to u_events.vec_retire_count[2]$_SDFF_PP0_/D
+   output_setup/func/FF   0.2992    u_reset.u_reset_sync.stages[1]$_DFF_PN1_/QN to dsp_dst_index[23]
+   removal/func/FF        0.022392  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/func/FF           0.010435  u_int_free_list.g_bank[3].g_row[1].stored_tag[2]$_SDFF_PP0_/QN to u_int_free_list.g_bank[3].g_row[15].stored_tag[1]$_SDFF_PP1_/SI
+   output_hold/func/FF    0.052812  u_apb.prdata_q[13]$_DFF_P_/QN to apb_prdata[13]
+   recovery/shift/SS      5.6074    rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/shift/SS         0.73041   u_events.err_retire$_SDFF_PP0_/QN to u_apb.u_err_retire_sync.stages[0]$_DFF_P_/D
+   output_setup/shift/SS  5.5633    u_apb.u_reset_sync.stages[1]$_DFF_PN1_/QN to apb_prdata[7]
+   removal/shift/SS       0.056733  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/shift/SS          0.030902  u_events.int_retire_count[3]$_SDFF_PP0_/QN to u_int_free_list.g_bank[2].g_row[0].stored_tag[5]$_SDFF_PP1_/SI
+   output_hold/shift/SS   0.11806   u_ingress.g_lane[0].u_lane_register.q[28]$_DFF_P_/QN to scan_out[25]
+   recovery/shift/FF      5.7966    rst_n to u_reset.u_reset_sync.stages[1]$_DFF_PN1_/SETN
+   setup/shift/FF         0.91768   u_events.err_retire$_SDFF_PP0_/QN to u_apb.u_err_retire_sync.stages[0]$_DFF_P_/D
+   output_setup/shift/FF  5.7432    u_reset.u_reset_sync.stages[1]$_DFF_PN1_/QN to dsp_dst_index[23]
+   removal/shift/FF       0.022392  apb_presetn to u_apb.u_reset_sync.stages[0]$_DFF_PN1_/SETN
+   hold/shift/FF          0.010435  u_int_free_list.g_bank[3].g_row[1].stored_tag[2]$_SDFF_PP0_/QN to u_int_free_list.g_bank[3].g_row[15].stored_tag[1]$_SDFF_PP1_/SI
+   output_hold/shift/FF   0.052812  u_apb.prdata_q[13]$_DFF_P_/QN to apb_prdata[13]
+
+Flat timing, clock tree and drop: setup +91.55 ps and hold +30.89 ps (SS) and +10.41 ps (FF), insertion 330.1 ps
+and skew 29.2 ps, drop 1.613% on the worst rail summed at 1.25 times the peak-workload power (57.64 mW at the top,
+4.868 mW in the tile). Clock and electrical figures of the sign-off: worst clock slew at TT 26.731 ps at the top, no
+pin over its slew (worst 0.2392 ns) or capacitance limit (worst 10.33 fF).
+
+Timing under coupling
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-crosstalk`` with the port budgets held at the reference's arrival without coupling (review row C1). It
+fails, as listed in ``signoff/pending``:
+
+::
+
+   scope  mode   corner check    plain ps  coupled ps          failing
+   flat   func   fast   hold        +11.4        -3.4       0 ->     27 FAIL
+   flat   func   slow   setup       +88.1        +3.0       0 ->      0 pass
+   flat   func   slow   hold        +31.1        +8.4       0 ->      0 pass
+   flat   shift  fast   hold        +11.4        -3.4       0 ->     27 FAIL
+   flat   shift  slow   setup      +730.9      +564.9       0 ->      0 pass
+   flat   shift  slow   hold        +31.1        +8.4       0 ->      0 pass
+   tile   func   fast   hold        +14.9       +11.5       0 ->      0 pass
+   tile   func   slow   setup       +55.1        +1.9       0 ->      0 pass
+   tile   func   slow   hold        +48.9       +27.9       0 ->      0 pass
+   tile   shift  fast   hold        +14.9       +11.5       0 ->      0 pass
+   tile   shift  slow   setup     +5447.7     +5416.2       0 ->      0 pass
+   tile   shift  slow   hold        +48.9       +27.9       0 ->      0 pass
+   top    func   fast   hold        +11.4        -7.8       0 ->    230 FAIL
+   top    func   slow   setup       +89.8       -21.5       0 ->      6 FAIL
+   top    func   slow   hold        +31.1        +5.3       0 ->      0 pass
+   top    shift  fast   hold        +11.4        -3.5       0 ->     42 FAIL
+   top    shift  slow   setup      +730.9      +588.3       0 ->      0 pass
+   top    shift  slow   hold        +31.1        +8.4       0 ->      0 pass
+
+The worst setup path at the top under coupling runs from ``u_ingress.g_lane[6].u_lane_register.q[34]`` into
+``u_tile_6``'s pin ``op_src_index[1]``, whose register's clock-to-output takes 183 ps under the model. Hold at FF
+misses on 230 ends, led by the retire class inputs into the retire counters (-7.8 ps) and the wakeup flag tags.
