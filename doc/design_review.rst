@@ -63,7 +63,7 @@ First review
    * - R10
      - minor
      - An APB access just after a core reset races the synchronized reset status.
-     - Such an access within three ``apb_pclk`` cycles of the end of the reset completes with ``apb_pslverr``.
+     - A map read whose access phase starts within three ``apb_pclk`` cycles after the synchronized core reset ends completes with ``apb_pslverr``, unless the APB reset is released by its synchronizer no earlier than that, as after a power-on that releases both resets together.
      - ``test=reset``, ``test=apb``
    * - R11
      - serious

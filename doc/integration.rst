@@ -76,7 +76,7 @@ The target is an insertion delay of at most 600 ps and a skew of at most 100 ps.
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` may be asserted at any time and are released synchronously inside. Both clocks must run during a reset, and each reset must stay low for at least four ``apb_pclk`` periods. After ``rst_n`` rises, the back end must present no wakeup, retire, flush or credit until ``dec_ready`` has risen, which is within 8 cycles. An APB reset alone does not stop renaming. A map readout started less than 40 ns after ``rst_n`` rises ends with ``apb_pslverr``.
+``rst_n`` and ``apb_presetn`` may be asserted at any time and are released synchronously inside. Both clocks must run during a reset, and each reset must stay low for at least four ``apb_pclk`` periods. After ``rst_n`` rises, the back end must present no wakeup, retire, flush or credit until ``dec_ready`` has risen, which is within 8 cycles. An APB reset alone does not stop renaming. A map readout whose access phase starts less than 40 ns after ``rst_n`` rises ends with ``apb_pslverr`` where ``apb_presetn`` rose at least 20 ns earlier. After a power-on that releases both resets together it may end either way until 80 ns.
 
 Operating envelope
 ------------------

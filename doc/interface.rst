@@ -49,7 +49,7 @@ Port                  Width Direction Meaning
 ``dec_payload``       128   in        carried to dispatch unchanged
 ===================== ===== ========= ==================================================
 
-A group is accepted in cycle *a* when ``dec_valid`` and ``dec_ready`` are both high in cycle *a*. Fields of a lane whose ``dec_lane_valid`` is low are ignored, so a group may hold fewer than eight ops. A group whose lanes are all invalid is still accepted and takes a credit.
+A group is accepted in cycle *a* when ``dec_valid`` and ``dec_ready`` are both high in cycle *a*. While ``dec_ready`` is low, decode may change or withdraw the group that it offers. Fields of a lane whose ``dec_lane_valid`` is low are ignored, so a group may hold fewer than eight ops. A group whose lanes are all invalid is still accepted and takes a credit.
 
 Dispatch (south edge)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +101,7 @@ Port                Width Direction Meaning
 Retire (east edge)
 ~~~~~~~~~~~~~~~~~~
 
-Up to eight ops a cycle, in program order from lane 0, with the fields that they left rename with.
+Up to eight ops a cycle, in program order from lane 0, with the fields that they left rename with. A lane with ``rt_valid`` low may lie between retiring lanes and is skipped.
 
 ===================== ===== ========= ==================================================
 Port                  Width Direction Meaning
@@ -195,8 +195,8 @@ Retire
 
 For every lane of a retire presented in cycle *r* with ``rt_valid`` high:
 
-* with ``rt_dst_valid``, the retirement map entry of (``rt_dst_class``, ``rt_dst_index``) takes ``rt_dst_tag`` and ``rt_dst_old_tag`` goes to the tail of its class's free list;
-* with ``rt_flags_write``, the retirement map's flags entry takes ``rt_flags_tag`` and ``rt_flags_old_tag`` goes to the tail of the flags free list.
+* with ``rt_dst_valid``, the retirement map entry of (``rt_dst_class``, ``rt_dst_index``) takes ``rt_dst_tag`` at the end of cycle *r* + 1 and ``rt_dst_old_tag`` goes to the tail of its class's free list;
+* with ``rt_flags_write``, the retirement map's flags entry takes ``rt_flags_tag`` at the end of cycle *r* + 1 and ``rt_flags_old_tag`` goes to the tail of the flags free list.
 
 Lanes are applied in order, so the youngest writer of an entry wins and the older lane's tag is freed first. The retirement map holds the same reset values as the map. Retire must present ops in the order in which they were renamed, and the unit does not check the tags that it is given.
 
@@ -207,7 +207,7 @@ A flush presented in cycle *f* comes after the retire of cycle *f*. It discards 
 
 A group accepted in cycle *f* is still renamed in cycle *f* + 1, so its map writes, ready clears and conditional block step (with ``ERR_OPEN``) take place. At the end of cycle *f* + 1 the head reset and the block clear take precedence over that group's pops and block step, and the copy later overwrites its map writes. Each discarded group returns its credit once, also when flushes follow back to back.
 
-``dec_ready`` is low from cycle *f* + 1 to cycle *f* + 9 and follows its rule again from cycle *f* + 10. A flush presented while a copy runs starts the copy again, so ``dec_ready`` stays low until nine cycles after the last flush. Ready bits are not changed by a flush. The back end presents no wakeup for a tag of a flushed op.
+``dec_ready`` is low from cycle *f* + 1 to cycle *f* + 9 and follows its rule again from cycle *f* + 10. A flush presented while a copy runs starts the copy again, so ``dec_ready`` stays low until nine cycles after the last flush. Ready bits are not changed by a flush. The back end presents no wakeup after cycle *f* for a tag of an op flushed in cycle *f*.
 
 Retire must not be presented in cycles *f* + 1 to *f* + 9. A retire presented then is ignored and sets ``ERR_RETIRE``. Wakeups may be presented at any time.
 
@@ -251,7 +251,7 @@ Both clocks run during a reset, and ``rst_n`` and ``apb_presetn`` are each held 
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. While the core is in reset ``dec_ready`` and ``dsp_valid`` are low, also between clock edges after ``rst_n`` falls, and the wakeup, retire, flush and credit inputs are ignored. The back end must present none of them after ``rst_n`` rises until ``dec_ready`` has risen. Every map, ready bit, free list, the retirement map, the credit counter, the conditional block state and the error bits return to their reset values. Unless ``HOLD`` is set, ``dec_ready`` rises within 8 cycles after ``rst_n`` rises, when the last tile has left reset, and a group offered in the first cycle that ``dec_ready`` is high is accepted and renamed against the reset state. A core reset leaves the APB registers (``CTRL``) unchanged.
 
-``apb_presetn`` is asserted asynchronously and released through a two-flop synchronizer on ``apb_pclk``. An APB reset alone leaves renaming running. ``CTRL`` returns to 0, and ``HOLD`` reaches the core as a cleared bit at most four ``clk`` cycles after the ``apb_pclk`` edge at which the reset acts.
+``apb_presetn`` is asserted asynchronously and released through a two-flop synchronizer on ``apb_pclk``. An APB reset alone leaves renaming running. ``CTRL`` returns to 0, and ``HOLD`` reaches the core as a cleared bit at most four ``clk`` cycles after the first ``apb_pclk`` edge after ``apb_presetn`` falls.
 
 APB registers
 -------------
@@ -260,16 +260,16 @@ APB registers
 Address              Name   Access Contents
 ==================== ====== ====== ==================================================
 ``0x0000``           CTRL   RW     bit 0 ``HOLD``: ``dec_ready`` is held low. Bit 1 ``ERR_CLEAR``: the error bits are held clear. Other bits read 0.
-``0x0004``           STATUS RO     bit 0 ``CORE_RESET``: the core is in reset. Bit 4 ``ERR_OPEN``, bit 5 ``ERR_RETIRE``, bit 6 ``ERR_CREDIT``. Other bits read 0.
+``0x0004``           STATUS RO     bit 0 ``CORE_RESET``: the core is in reset, set within three ``clk`` cycles after ``rst_n`` falls and cleared within six after it rises. Bit 4 ``ERR_OPEN``, bit 5 ``ERR_RETIRE``, bit 6 ``ERR_CREDIT``. Other bits read 0.
 ``0x1000`` + 512 *t* MAP    RO     word *e* (0 to 64) at offset 4 *e*: entry *e* of the map of lane *t* (0 to 7), or of the retirement map for *t* = 8, in bits 7 to 0. Other bits read 0.
 ``0x2200`` + 4 *c*   FREE   RO     since release 1.1. Word *c* (0 to 2) of table 9 of the map window: the free count of the integer (0), vector (1) or flags (2) list, in bits 7 to 0. Other bits read 0.
 ==================== ====== ====== ==================================================
 
-An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 of a map, words above 2 of table 9 and tables above 9). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access to CTRL or STATUS completes within two ``apb_pclk`` cycles of the later of its access phase and the release of the APB reset, and a map read within 32.
+An access completes with ``apb_pslverr`` high and ``apb_prdata`` of 0 when it writes a read-only register, or when it reads or writes an address that the table does not name (including entries above 64 of a map, words above 2 of table 9 and tables above 9). ``apb_pready`` is high only in the cycle in which an access completes. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in which an access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high), and ``apb_prdata`` is 0 in every write. An access other than a map or FREE read completes within two ``apb_pclk`` cycles of the later of its access phase and the release of the APB reset by its synchronizer, at the second ``apb_pclk`` edge after ``apb_presetn`` rises, and a map read within 32.
 
-The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers, so a read sees a new error bit a few ``apb_pclk`` cycles after it is set. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers, and a change takes effect on ``dec_ready`` (``HOLD``) and on the error bits (``ERR_CLEAR``) at most four ``clk`` cycles after the ``apb_pclk`` edge that completes the write.
+The error bits are set in the core clock domain and stay set until ``ERR_CLEAR`` is set or the core is reset. They reach STATUS through synchronizers. A STATUS read shows each bit as it stood at some moment from 30 ns before its setup phase to its completion. ``HOLD`` and ``ERR_CLEAR`` reach the core through synchronizers, and a change takes effect on ``dec_ready`` (``HOLD``) and on the error bits (``ERR_CLEAR``) at most four ``clk`` cycles after the ``apb_pclk`` edge that completes the write.
 
-A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while the core is in reset, or within three ``apb_pclk`` cycles after the synchronized core reset ends, completes with ``apb_pslverr``. Seen at the ports, a map read that starts while ``rst_n`` is low or less than 40 ns after it rises completes with ``apb_pslverr``, one that starts 80 ns or more after it rises completes with the entry's value, and one in between may complete either way. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
+A map read is core state. It crosses to the core clock as a request and acknowledge pair with the address held stable, and it has wait states (``apb_pready`` low) until the data is back. The value returned is the entry as it stood in one cycle between the start of the access and its completion, so its order against renaming, retire and a restore copy is free. A map read whose access phase starts while the core is in reset, or within three ``apb_pclk`` cycles after the synchronized core reset ends, completes with ``apb_pslverr``, unless the APB reset is released by its synchronizer no earlier than the synchronized core reset ends. Seen at the ports, where ``apb_presetn`` rose at least 20 ns before ``rst_n``, a map read whose access phase starts while ``rst_n`` is low or less than 40 ns after it rises completes with ``apb_pslverr``. One whose access phase starts 80 ns or more after ``rst_n`` rises completes with the entry's value, and any other, such as a read after a power-on that releases both resets together, may complete either way. A map read that is waiting when ``rst_n`` falls completes either with the entry's value or with ``apb_pslverr``, and never hangs. CTRL and STATUS can be read and written at any time outside an APB reset.
 
 Since release 1.1 a FREE read follows every rule of this section for a map read, with the count in place of the entry. The integer, vector and flags counts are 160, 160 and 71 after a core reset and never exceed those values. A release 1.0 block names no table 9, so it answers every FREE read with ``apb_pslverr``.
 
