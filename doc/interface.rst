@@ -249,7 +249,7 @@ Reset
 
 Both clocks run during a reset, and ``rst_n`` and ``apb_presetn`` are each held low for at least four ``apb_pclk`` periods.
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. While the core is in reset ``dec_ready`` and ``dsp_valid`` are low, also between clock edges after ``rst_n`` falls, and the wakeup, retire, flush and credit inputs are ignored. The back end must present none of them after ``rst_n`` rises until ``dec_ready`` has risen. Every map, ready bit, free list, the retirement map, the credit counter, the conditional block state and the error bits return to their reset values. Unless ``HOLD`` is set, ``dec_ready`` rises within 8 cycles after ``rst_n`` rises, when the last tile has left reset, and a group offered in the first cycle that ``dec_ready`` is high is accepted and renamed against the reset state. A core reset leaves the APB registers (``CTRL``) unchanged.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. While the core is in reset ``dec_ready`` and ``dsp_valid`` are low, also between clock edges after ``rst_n`` falls. The wakeup, retire, flush and credit inputs are still taken at the first three ``clk`` edges after ``rst_n`` falls and are ignored from the fourth until the reset ends, and at that fourth edge the reset undoes what they did, error bits included. The back end must present none of them after ``rst_n`` rises until ``dec_ready`` has risen. Every map, ready bit, free list, the retirement map, the credit counter, the conditional block state and the error bits return to their reset values. Unless ``HOLD`` is set, ``dec_ready`` rises within 8 cycles after ``rst_n`` rises, when the last tile has left reset, and a group offered in the first cycle that ``dec_ready`` is high is accepted and renamed against the reset state. A core reset leaves the APB registers (``CTRL``) unchanged.
 
 ``apb_presetn`` is asserted asynchronously and released through a two-flop synchronizer on ``apb_pclk``. An APB reset alone leaves renaming running. ``CTRL`` returns to 0, and ``HOLD`` reaches the core as a cleared bit at most four ``clk`` cycles after the first ``apb_pclk`` edge after ``apb_presetn`` falls.
 
